@@ -123,7 +123,7 @@ define tile_routed_stage
 	fi
 endef
 
-.PHONY: tile-cts tile-route tile-final
+.PHONY: tile-cts tile-route tile-final tile-views
 
 tile-cts: tile-place
 	$(call tile_routed_stage,cts,place,$(TILE_CTS_INPUTS),$(TILE_RESULTS)/4_cts.odb,$(TILE_RESULTS)/3_place.odb, \
@@ -145,3 +145,22 @@ tile-final: tile-route
 	  $(call tile_route_run,tile_final_report.tcl,tile_final_report) && \
 	  klayout -zz -r $(TILE_SCRIPTS)/tile_image.py -rd def_file=$(TILE_RESULTS)/6_final.def \
 	    -rd lefs="$(TILE_LEFS)" -rd picture=$(TILE_WORK)/lbist_tile_routed.png)
+
+# Views of the routed tile for the top: each corner in a session of its own, from the constraints
+# without set_driving_cell
+TILE_VIEWS_DIR = $(TILE_WORK)/views
+TILE_VIEWS_INPUTS = flow/scripts/tile_views.tcl constraints/lbist_tile_lbist.sdc
+TILE_ROUTED_VIEWS = $(addprefix $(TILE_VIEWS_DIR)/lbist_tile,.lef .gds _slow.lib _fast.lib _typ.lib)
+
+tile-views: tile-final
+	@hash=$$( { cat $(TILE_STAMPS)/final.hash $(TILE_VIEWS_INPUTS); } | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(TILE_VIEWS_DIR)/lbist_tile_typ.lib ] && [ "$$hash" = "$$(cat $(TILE_STAMPS)/views.hash 2>/dev/null)" ]; then \
+	  echo "tile views: inputs unchanged, keeping them"; \
+	else \
+	  rm -f $(TILE_ROUTED_VIEWS) $(TILE_STAMPS)/views.hash && \
+	  for corner in slow fast typ; do \
+	    $(TILE_ROUTE_ORFS) run RUN_SCRIPT=$(TILE_SCRIPTS)/tile_views.tcl RUN_LOG_NAME_STEM=tile_views_$$corner \
+	      CORNERS=$$corner TILE_VIEWS_DIR=$(TILE_VIEWS_DIR) || exit 1; \
+	  done && \
+	  echo $$hash > $(TILE_STAMPS)/views.hash; \
+	fi

@@ -59,6 +59,17 @@ for {set x [expr {$keepout_x1 + 0.2}]} {$x < $die_width - 0.2} {set x [expr {$x 
     lappend south_slots [list $m5_x M5]
   }
 }
+# The denser M5 straps leave fewer M5 slots: where they no longer reach, M3 takes every second
+# track as well
+set pin_total [llength [concat [port_bits {obs_in\[*\]}] [port_bits {cp_out\[*\]}] [port_bits {chan_out\[*\]}] chan_se]]
+if {[llength $south_slots] < $pin_total + 32} {
+  for {set x [expr {$keepout_x1 + 0.2 + 0.072}]} {$x < $die_width - 0.2} {set x [expr {$x + 0.144}]} {
+    set m3_x [expr {0.081 + 0.144 * ceil(($x - 0.081) / 0.144)}]
+    if {$m3_x < $die_width - 0.2} {
+      lappend south_slots [list $m3_x M3]
+    }
+  }
+}
 set south_slots [lsort -unique -real -index 0 $south_slots]
 
 # Spread the cluster ports evenly over those slots: observation, control points, then channels

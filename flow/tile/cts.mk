@@ -14,5 +14,7 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/tile_cts_wires.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/tile_cts.tcl
 export TILE_CTS_SDC = $(PROJECT_ROOT)/constraints/lbist_tile_lbist.sdc
-export HOLD_SLACK_MARGIN = 5
+# Hold is repaired to 15 ps: flat timing across the hierarchy reads a block's hold 4 to 6 ps worse
+# than the block alone, and the fast corner of run tile-route-1 ended at +2.6 ps with a margin of 5.
+export HOLD_SLACK_MARGIN = 15
 export SKIP_REPORT_METRICS = 1
