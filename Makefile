@@ -40,6 +40,7 @@ mutants:
 
 -include flow/tile.mk
 -include flow/top.mk
+-include $(sort $(wildcard scripts/*.mk sim/*.mk))
 
 # Floorplan and scan targets of the placed tile, after global placement (CI) or detailed placement
 TILE_RESULT_DIR = build/tile/results/asap7/lbist_tile/base
@@ -81,3 +82,8 @@ check-floorplan-fault-gpl: tile-gpl
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# Every level from a clean checkout to GDS, the sign-off command at each, and the project's own
+# checks on the routed levels (outside CI, hours)
+signoff:
+	scripts/signoff.sh

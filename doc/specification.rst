@@ -140,9 +140,10 @@ reset input for each clock domain.
 * ``hresetn`` is released on an ``hclk`` edge, as AHB-Lite requires, and is
   used through one flop. ``ahb_hreadyout`` is high while it is low.
 * ``trst_n`` sets a flag asynchronously. While the flag is set it forces the
-  TAP state, the instruction register, ``tdo`` and ``tdo_en`` to their reset
-  values. The TAP is in Test-Logic-Reset at once, even with ``tck``
-  stopped. The first ``tck`` edge after ``trst_n`` rises clears the flag, and
+  TAP state, the instruction register and ``tdo_en`` to their reset values.
+  ``tdo`` is not driven while ``tdo_en`` is low, and its value is undefined
+  until the first shift. The TAP is in Test-Logic-Reset at once, even with
+  ``tck`` stopped. The first ``tck`` edge after ``trst_n`` rises clears the flag, and
   the TAP follows TMS from that edge.
 
 A reset of one domain alone leaves the other two running. Each reset is also
