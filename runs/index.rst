@@ -48,6 +48,17 @@ Runs
      - 0 router markers
      - 3,942
      - tile_route.rst
+   * - tile-route-2
+     - tile
+     - 9540f63
+     - routed, GDS, signed off
+     - +71.2
+     - 0
+     - +40.2 (FF +12.1)
+     - 0
+     - 0 router markers
+     - 4,075
+     - tile_route_2.rst
    * - top-place-1
      - top
      - 9bd344b
