@@ -45,3 +45,8 @@ set_false_path -hold -from [get_clocks {core_clk hclk}] -to $into_tck
 # Scan outputs carry shift data only, and no register outside the chip takes them in this mode. Their
 # setup is timed in the shift mode, and their hold stays timed here.
 set_false_path -setup -to [get_ports {scan_out[*]}]
+# Scan inputs carry shift data only. With scan_en held at 0 no register takes them, as the proof of
+# the layout netlist against the RTL (scan ports held) shows, and their hold stays timed.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+# The same holds for the tiles' scan inputs, which the tile's own proof covers.
+set_false_path -setup -through [get_pins -of_objects [get_cells u_tile*] -filter "name =~ scan_in*"]

@@ -126,6 +126,21 @@ modes only.
 Timing is signed off with 27 ps setup and 8 ps hold uncertainty at SS, 0.63 V
 and 100 C with OCV, and hold is also met at FF.
 
+Clock trees
+   The tile has one ``core_clk`` tree of RVT buffers with its own clock
+   gates. At the top, the registers and clock gates share one tree from a
+   root buffer at the centre. The tiles hang on a tree of their own: a chain
+   of repeaters along the spine from the root to each column of two tiles,
+   every chain with the same number of stages. Where the chains arrive early,
+   delay cells at their root hold them back until the tiles' own insertion
+   delay brings their registers level with the mean arrival of the top's
+   registers.
+   Each SRAM takes its clock from the nearest ungated leaf of the register
+   tree. Port budgets at both levels count from the mean register arrival of
+   the built tree. A tile whose registers run behind the top's loses hold on
+   its cluster inputs, whose minimum input delay of 0 counts from the top's
+   mean, so the tiles are tuned early rather than late.
+
 
 Resets
 ------

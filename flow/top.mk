@@ -8,8 +8,12 @@ TOP_REPORTS = $(TOP_WORK)/reports/asap7/lbist_top/base
 TOP_STAMPS = $(TOP_WORK)/stamps
 TOP_CORES ?= 4
 
-# Tile views: the tile flow's abstract once it exists, else the interim one made from its database
+# Tile views: those of the routed tile once they exist, else the placed tile's abstract, else the
+# interim ones made from its database
+TOP_TILE_VIEWS = build/tile/views
+ifeq ($(wildcard $(TOP_TILE_VIEWS)/lbist_tile_typ.lib),)
 TOP_TILE_VIEWS = build/tile/results/asap7/lbist_tile/base
+endif
 ifeq ($(wildcard $(TOP_TILE_VIEWS)/lbist_tile.lef),)
 TOP_TILE_VIEWS = $(TOP_WORK)/tile_interim
 endif
@@ -99,3 +103,41 @@ $(TOP_REPORTS)/ir_drop.rpt: $(TOP_STAMPS)/ir.sha $(TOP_RESULTS)/3_place.odb
 top-tile-interim:
 	$(call top_run,top_tile_interim.tcl,top_tile_interim_slow,slow) TOP_TILE_CORNER=slow
 	$(call top_run,top_tile_interim.tcl,top_tile_interim_fast,fast) TOP_TILE_CORNER=fast
+
+# Clock tree, routing and GDS of the strip (outside CI)
+TOP_ROUTE_ORFS = $(TOP_ORFS) DESIGN_CONFIG=flow/top/route.mk
+top_route_run = $(TOP_ROUTE_ORFS) run RUN_SCRIPT=flow/scripts/$(1) RUN_LOG_NAME_STEM=$(2)
+
+TOP_CTS_INPUTS = flow/top/route.mk flow/scripts/top_cts_pre.tcl flow/scripts/top_cts.tcl
+TOP_ROUTE_INPUTS = flow/scripts/top_route_check.tcl
+TOP_FINAL_INPUTS = flow/scripts/top_final_pre.tcl flow/scripts/top_final_report.tcl $(TOP_TILE_VIEWS)/lbist_tile.gds
+
+$(eval $(call top_stamp,cts,$(TOP_CTS_INPUTS),$(TOP_STAMPS)/place.sha))
+$(eval $(call top_stamp,route,$(TOP_ROUTE_INPUTS),$(TOP_STAMPS)/cts.sha))
+$(eval $(call top_stamp,final,$(TOP_FINAL_INPUTS),$(TOP_STAMPS)/route.sha))
+
+.PHONY: top-cts top-route top-final
+
+top-cts: $(TOP_RESULTS)/4_cts.odb
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha $(TOP_RESULTS)/3_place.odb
+	$(TOP_ROUTE_ORFS) clean_cts clean_route clean_finish
+	$(TOP_ROUTE_ORFS) do-cts
+	@cat $(TOP_REPORTS)/top_cts.rpt
+
+# Detailed routing starts only after the check of the global route passes.
+top-route: $(TOP_RESULTS)/5_route.odb
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.sha $(TOP_RESULTS)/4_cts.odb
+	$(TOP_ROUTE_ORFS) clean_route clean_finish
+	$(TOP_ROUTE_ORFS) do-5_1_grt
+	$(call top_route_run,top_route_check.tcl,top_route_check)
+	$(TOP_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-final: $(TOP_RESULTS)/6_final.gds
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final.sha $(TOP_RESULTS)/5_route.odb
+	$(TOP_ROUTE_ORFS) clean_finish
+	$(TOP_ROUTE_ORFS) do-finish do-gds
+	$(call top_route_run,top_final_report.tcl,top_final_report)
+	$(call top_run,top_image.tcl,top_image_routed,slow) OR_ARGS=-gui TOP_IMAGE_STAGE=routed

@@ -31,12 +31,17 @@ step vectors make vectors-check
 step tile-place make tile-place
 step tile-abstract make tile-abstract
 step bench-tile signoff run signoff/lbist_tile.toml --only lock,design,bench --out build/signoff/bench-tile
-step bench-top signoff run signoff/lbist_top.toml --only lock,design,bench --out build/signoff/bench-top
+# The top reads the placed tile's abstract here, since CI routes no tile
+placed_tile="-D tile_views=build/tile/results/asap7/lbist_tile/base"
+
+step bench-top signoff run signoff/lbist_top.toml $placed_tile --only lock,design,bench --out build/signoff/bench-top
 step mutants-tile signoff run signoff/lbist_tile.toml --only mutants --out build/signoff/mutants-tile -j 12
-step mutants-top signoff run signoff/lbist_top.toml --only mutants --out build/signoff/mutants-top -j 12
+step coverage-tile signoff run signoff/lbist_tile.toml --only coverage --out build/signoff/coverage-tile -j 4
+step coverage-top signoff run signoff/lbist_top.toml $placed_tile --only coverage --out build/signoff/coverage-top -j 4
+step mutants-top signoff run signoff/lbist_top.toml $placed_tile --only mutants --out build/signoff/mutants-top -j 12
 step early-tile signoff run signoff/lbist_tile.toml --early build/tile/results/asap7/lbist_tile/base/3_place.odb --out build/signoff/early-tile -j 8
 step top-synth make top-synth
-step early-top signoff run signoff/lbist_top.toml --early build/top/results/asap7/lbist_top/base/1_2_yosys.v --out build/signoff/early-top -j 8
+step early-top signoff run signoff/lbist_top.toml $placed_tile --early build/top/results/asap7/lbist_top/base/1_2_yosys.v --out build/signoff/early-top -j 8
 step check-floorplan make check-floorplan
 step check-floorplan-fault make check-floorplan-fault
 

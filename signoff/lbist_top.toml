@@ -2,6 +2,11 @@
 include = "signoff/lbist_top.limits.toml"
 design = "designs/lbist_top.json"
 
+# Tile views: the routed tile's by default. The early check in CI reads the placed tile's abstract
+# with -D tile_views=build/tile/results/asap7/lbist_tile/base.
+[vars]
+tile_views = "build/tile/views"
+
 [files]
 synth = "build/top/results/asap7/lbist_top/base/1_2_yosys.v"
 odb = "build/top/results/asap7/lbist_top/base/6_final.odb"
@@ -337,11 +342,12 @@ sources.VSS = [
   ["M9", 737.412, 84.675]
 ]
 
-# The hardened tile, by the views that the tile flow writes from its placed database
+# The hardened tile, by the views that the tile flow writes from its routed database
 [[macro]]
 name = "lbist_tile"
-lef = "build/tile/results/asap7/lbist_tile/base/lbist_tile.lef"
-lib = { slow = "build/tile/results/asap7/lbist_tile/base/lbist_tile_slow.lib", typical = "build/tile/results/asap7/lbist_tile/base/lbist_tile_typ.lib", fast = "build/tile/results/asap7/lbist_tile/base/lbist_tile_fast.lib" }
+lef = "$tile_views/lbist_tile.lef"
+gds = "$tile_views/lbist_tile.gds"
+lib = { slow = "$tile_views/lbist_tile_slow.lib", typical = "$tile_views/lbist_tile_typ.lib", fast = "$tile_views/lbist_tile_fast.lib" }
 
 # Scan capture: test_mode 1 and scan_en 0, so all three trees run from core_clk as one domain
 [[mode]]

@@ -1,7 +1,12 @@
-# Placed layout picture
+# Layout picture
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+set stage [expr {[info exists ::env(TOP_IMAGE_STAGE)] ? $::env(TOP_IMAGE_STAGE) : "placed"}]
+if {$stage eq "routed"} {
+  load_design 6_final.odb 6_final.sdc
+} else {
+  load_design 3_place.odb 3_place.sdc
+}
 
 # Show cells, macros and pins, with the supply nets hidden
 gui::fit
@@ -21,5 +26,6 @@ gui::set_display_controls "Misc/Scale bar" visible true
 # Save the whole die, 2400 pixels wide
 set die [[ord::get_db_block] getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $value }]
-save_image -area $area -width 2400 $::env(WORK_HOME)/lbist_top_placed.png
-puts "top: picture in $::env(WORK_HOME)/lbist_top_placed.png"
+set picture $::env(WORK_HOME)/lbist_top_$stage.png
+save_image -area $area -width 2400 $picture
+puts "top: picture in $picture"

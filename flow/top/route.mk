@@ -1,0 +1,28 @@
+# Strip top clock tree, routing and final settings
+
+include flow/top/config.mk
+
+# Clock tree
+# RVT buffers only, estimated on M5 as in the tile. The SRAMs' clock pins leave the tree builder's
+# macro tree and join the register tree after it, and the tiles are balanced by their views'
+# insertion delay.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+# One tree for the top's registers and clock gates: with insertion delay on, clock gates go on a
+# separate tree that the builder balances against the registers only coarsely (run top-cts-trial:
+# 6,334 hold misses before repair, against 715 with one tree).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay -buf_list {$(CTS_BUF_LIST)}
+export PRE_CTS_TCL = flow/scripts/top_cts_pre.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/scripts/top_cts.tcl
+export TOP_CTS_SDC = constraints/lbist_top_lbist.sdc
+export HOLD_SLACK_MARGIN = 10
+
+# Global route
+# Detailed routing starts only when global routing leaves setup within this many ps of zero and hold met.
+export TOP_GRT_SETUP_LIMIT = -30
+export TOP_GRT_HOLD_LIMIT = 0
+
+# Final views
+# The tile's GDS joins the top's, and M8 and M9 get the extraction rules' resistance for the report.
+export ADDITIONAL_GDS = $(TOP_TILE_VIEWS)/lbist_tile.gds
+export PRE_FINAL_REPORT_TCL = flow/scripts/top_final_pre.tcl
