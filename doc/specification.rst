@@ -24,6 +24,9 @@ is masked, folded to W bits and accumulated in the slice of the group's
 capture phase. At the end of every group the slice returns to the spine edge
 as a readout, and the top compares it with the golden entry of that group.
 
+The RTL is frozen at commit d83962d. A later change to it needs a reason from
+a report, a review or a failing test, and the run record that shows it.
+
 The ports, commands, registers and cycle timing are specified in *Interface*.
 You need that page to drive or check the block, and this page does not repeat
 its tables.

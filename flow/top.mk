@@ -141,3 +141,27 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final.sha $(TOP_RESULTS)/5_route.odb
 	$(TOP_ROUTE_ORFS) do-finish do-gds
 	$(call top_route_run,top_final_report.tcl,top_final_report)
 	$(call top_run,top_image.tcl,top_image_routed,slow) OR_ARGS=-gui TOP_IMAGE_STAGE=routed
+
+# Hand-off views of both levels, collected in one folder
+HANDOFF_DIR = build/handoff
+TOP_VIEWS_DIR = $(TOP_WORK)/views
+
+.PHONY: top-views handoff
+
+top-views: top-final
+	for corner in slow fast; do
+	  $(TOP_ROUTE_ORFS) run RUN_SCRIPT=flow/scripts/top_views.tcl RUN_LOG_NAME_STEM=top_views_$$corner \
+	    CORNERS=$$corner TOP_VIEWS_DIR=$(TOP_VIEWS_DIR)
+	done
+
+handoff: tile-views top-views
+	mkdir -p $(HANDOFF_DIR)/tile $(HANDOFF_DIR)/top
+	cp $(TILE_VIEWS_DIR)/lbist_tile.{gds,lef,v} $(TILE_VIEWS_DIR)/lbist_tile_{slow,fast,typ}.lib $(HANDOFF_DIR)/tile/
+	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF_DIR)/tile/lbist_tile.spef
+	cp constraints/lbist_tile_*.sdc build/tile/scan/lbist_tile_chains.txt $(HANDOFF_DIR)/tile/
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF_DIR)/top/lbist_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF_DIR)/top/lbist_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF_DIR)/top/lbist_top.spef
+	cp $(TOP_VIEWS_DIR)/lbist_top.lef $(TOP_VIEWS_DIR)/lbist_top_{slow,fast}.lib $(HANDOFF_DIR)/top/
+	cp constraints/lbist_top_*.sdc build/top/scan/lbist_top_chains.txt $(HANDOFF_DIR)/top/
+	ls -l $(HANDOFF_DIR)/tile $(HANDOFF_DIR)/top

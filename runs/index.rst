@@ -70,3 +70,25 @@ Runs
      - not run
      - top's own cells, not read
      - top_place.rst
+   * - top-cts-trial
+     - top
+     - 95d448d
+     - clock tree (five trials)
+     - -0.4
+     - -0.4
+     - -12.6 (FF -6.3)
+     - not run
+     - not run
+     - not read
+     - top_cts_trial.rst
+   * - top-route-1
+     - top
+     - 95d448d
+     - clock tree; global route stopped in pin access
+     - 0.0
+     - 0
+     - +17.0 (FF +4.5)
+     - not run
+     - not run
+     - not read
+     - top_route_1.rst
