@@ -484,6 +484,14 @@ Strip
    18 um is split among the four gaps of each row. The six macros are each
    16.72 um wide and fill 100 um of the centre block's width.
 
+Tile placement grid
+   A tile's M4 edge pins have access points only where the tile's M4 tracks
+   fall on the top's (48 nm pitch, 12 nm offset). Tile columns are on a
+   0.432 um grid, which keeps the M3 and M5 tracks in step. The south row
+   sits on a whole M4 pitch, at 0.576 um, and the mirrored north row at
+   60.636 um, where its tracks fold onto the top's. The spine channel is then
+   12.0 um wide.
+
 Map and golden rows
    A map of 1,536 bits takes 3 rows of the four 128-bit map macros, so
    256 rows hold 85 maps (``MAX_GROUPS``). A golden entry takes 2 rows of the

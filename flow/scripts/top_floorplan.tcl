@@ -20,6 +20,32 @@ foreach inst $tiles {
   puts "strip: [$inst getName] at $x $y $orient"
 }
 
+# Check that every tile pin on M4 lies on one of the top's M4 tracks
+set m4_tracks {}
+foreach y [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY] {
+  dict set m4_tracks $y 1
+}
+set off_track {}
+foreach inst $tiles {
+  foreach iterm [$inst getITerms] {
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne "M4"} continue
+        set offset [expr {([$box yMin] + [$box yMax]) / 2}]
+        set bbox [$inst getBBox]
+        set centre [expr {[$inst getOrient] eq "MX" ? [$bbox yMax] - $offset : [$bbox yMin] + $offset}]
+        if {![dict exists $m4_tracks $centre]} {
+          lappend off_track "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+}
+if {[llength $off_track]} {
+  error "strip: [llength $off_track] tile pins off the M4 tracks, such as [lrange $off_track 0 4]"
+}
+puts "strip: every tile pin on M4 lies on an M4 track"
+
 # Order the SRAMs as map pair, golden pair, map pair
 set maps [strip_instances_of fakeram_256x128]
 set golds [strip_instances_of fakeram_256x64]

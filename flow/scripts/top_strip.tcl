@@ -13,8 +13,18 @@ set ::strip_ram_margin 3.5
 set ::strip_x_grid 0.432
 set ::strip_y_grid 0.27
 
+# The platform's M4 tracks, which the tiles' edge pins sit on
+set ::strip_m4_pitch 0.048
+set ::strip_m4_offset 0.012
+
 proc strip_snap {value grid} {
   return [format %.3f [expr {round(ceil($value / $grid - 1e-6)) * $grid}]]
+}
+
+# Round up to the next value that lies at the given phase of the grid
+proc strip_snap_phase {value grid phase} {
+  set phase [expr {$phase - floor($phase / $grid) * $grid}]
+  return [format %.3f [expr {round(ceil(($value - $phase) / $grid - 1e-6)) * $grid + $phase}]]
 }
 
 proc strip_master_size {name} {
@@ -44,9 +54,12 @@ proc strip_geometry {} {
   set die_width [strip_snap [expr {[lindex $column_x 3] + $tile_width + $::strip_end_margin}] $::strip_x_grid]
   set block_width [expr {[lindex $column_x 2] - $block_x}]
 
-  # Stack the two rows around the spine channel
-  set south_y [strip_snap $::strip_cluster_margin $::strip_y_grid]
-  set north_y [strip_snap [expr {$south_y + $tile_height + $::strip_spine}] $::strip_y_grid]
+  # Stack the two rows around the spine channel. Each tile's M4 tracks must fall on the top's, or
+  # the router finds no access point on some of the tile's M4 edge pins (run top-route-1), so an
+  # upright tile sits on a whole M4 pitch and a mirrored one where its tracks fold onto the top's.
+  set south_y [strip_snap_phase $::strip_cluster_margin $::strip_m4_pitch 0]
+  set north_phase [expr {2 * $::strip_m4_offset - $tile_height}]
+  set north_y [strip_snap_phase [expr {$south_y + $tile_height + $::strip_spine}] $::strip_m4_pitch $north_phase]
   set die_height [strip_snap [expr {$north_y + $tile_height + $south_y}] $::strip_y_grid]
 
   return [dict create die [list 0 0 $die_width $die_height] \
