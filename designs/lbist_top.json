@@ -80,6 +80,7 @@
       "+test=march_tap",
       "+test=groups85",
       "+test=short_group",
+      "+test=one_group",
       "+test=unknown",
       "+test=same_phase",
       "+test=poll",

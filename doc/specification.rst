@@ -604,6 +604,8 @@ You select a run with ``+test=NAME``.
      - a passing 85-group session and a refused 86-group table
    * - ``short_group``
      - a refused table with a group shorter than ``GROUP_MIN_CYCLES``
+   * - ``one_group``
+     - a session of exactly one group, run from AHB-Lite to a passing compare
    * - ``unknown``
      - random values on masked observation bits in all eight clusters
    * - ``same_phase``

@@ -8,7 +8,7 @@ SIM_TOP_NETLIST ?= build/top/results/asap7/lbist_top/base/6_final.v
 SIM_TILE_CHAINS ?= build/tile/scan/lbist_tile_chains.txt
 SIM_TOP_CHAINS ?= build/top/scan/lbist_top_chains.txt
 SIM_OUT ?= build/sim
-SIM_HANDOFF_RUNS ?= march_tap short_group
+SIM_HANDOFF_RUNS ?= march_tap short_group one_group
 SIM_TIMEOUT ?= 3600
 
 SIM_CELLS ?= $(SIM_OUT)/asap7_cells.v
@@ -109,8 +109,9 @@ scan-sim-top: $(SIM_TOP_SCAN_BIN)
 	$(call scan_run,top,$<,$(SIM_TOP_SCAN_RUN),--tile-chains $(SIM_TILE_CHAINS) --top-chains $(SIM_TOP_CHAINS))
 
 # Hand-off runs of the top testbench
-# No run of the top testbench has exactly one pattern group. short_group runs two
-# sessions of five groups (64 to 72 cycles each) around three refused tables.
+# one_group is the session of exactly one pattern group (96 cycles on phase 3),
+# loaded and started over AHB-Lite and compared with the model's golden entry.
+# short_group adds two sessions of five groups of 64 to 72 cycles each.
 handoff-sim: $(SIM_HANDOFF_BIN)
 	@failed=""
 	for run in $(SIM_HANDOFF_RUNS); do

@@ -1129,6 +1129,41 @@ module lbist_top_tb;
     expect_pass(status, "session after the refusals");
   endtask
 
+  // One group run
+
+  task automatic run_one_group();
+    logic [31:0] status;
+    int output_cycles;
+
+    load_session("one_group");
+    if (case_groups != 1) begin
+      fail($sformatf("case one_group holds %0d groups, expected 1", case_groups));
+      finish_run();
+    end
+
+    // Check that no result stands before START
+    reg_read(ADDR_STATUS, status);
+    if (status[BUSY] || status[DONE] || status[PASS]) begin
+      fail($sformatf("one group: STATUS %08h before START", status));
+    end
+
+    // Run the group and compare its signature in every tile
+    note($sformatf("one group: phase %0d, %0d patterns, %0d cycles, golden %0h", case_table[0][17:16],
+                   case_table[0][15:0], group_length[0], case_signatures[0]));
+    run_session("one group", CTRL_START, status);
+    expect_pass(status, "one group");
+
+    // Count the output cycles of the session
+    output_cycles = int'((last_output_ns - first_output_ns) / core_period + 0.5) + 1;
+    if (output_cycles != group_length[0]) begin
+      fail($sformatf("one group: %0d output cycles, expected %0d", output_cycles, group_length[0]));
+    end else begin
+      note($sformatf("one group: %0d output cycles from %0.1f to %0.1f ns", output_cycles, first_output_ns,
+                     last_output_ns));
+    end
+    expect_quiet(100, "after the only group");
+  endtask
+
   // Unknown bit run
 
   task automatic run_unknown();
@@ -1841,6 +1876,7 @@ module lbist_top_tb;
       "march_tap":    run_march_tap();
       "groups85":     run_groups85();
       "short_group":  run_short_group();
+      "one_group":    run_one_group();
       "unknown":      run_unknown();
       "same_phase":   run_same_phase();
       "poll":         run_poll();
