@@ -6,7 +6,7 @@ TOP_WORK = build/top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/lbist_top/base
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/lbist_top/base
 TOP_STAMPS = $(TOP_WORK)/stamps
-TOP_CORES ?= 4
+TOP_CORES ?= 8
 
 # Tile views: those of the routed tile once they exist, else the placed tile's abstract, else the
 # interim ones made from its database

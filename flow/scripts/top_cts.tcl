@@ -20,11 +20,137 @@ set tile_target [expr {$register_arrival - $tile_insertion}]
 puts [format "top cts: registers' mean arrival %.1f ps, tile insertion %.1f ps, tile pin target %.1f ps" \
   $register_arrival $tile_insertion $tile_target]
 
+# Move each clock gate up the register tree by its own subtree's delay
+# The tree builder, run without insertion delay, takes a clock gate for a register, so the registers
+# behind a gate came after the top's mean by its subtree: 65 to 80 ps behind the scheduler's table
+# gates, 110 to 225 ps behind the SRAMs' read gates, which left setup at -60.5 ps from the read
+# registers into the scheduler after global route (run top-route-2, first tree). Each gate whose
+# registers run more than 20 ps late moves to the tree net, within 60 um, whose driver's arrival
+# lies nearest its own less that lateness; a net takes at most three gates.
+proc gated_clock_sinks {net} {
+  set sinks {}
+  set todo [list $net]
+  while {[llength $todo] > 0} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match INV* $master]} {
+        set next [[$inst findITerm Y] getNet]
+        if {$next ne "NULL"} {
+          lappend todo $next
+        }
+      } else {
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $sinks
+}
+proc core_tree_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![string match clknet_*core_clk* [$net getName]]} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      if {![string match BUF* [[$driver getMaster] getName]]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend nets [list $net $x $y [get_property [get_pins [$driver getName]/Y] arrival_max_rise]]
+    }
+  }
+  return $nets
+}
+set tree_nets [core_tree_nets]
+set gate_moves 0
+set gate_load [dict create]
+set late_before {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set clock_iterm [$inst findITerm CLK]
+  set clock_net [$clock_iterm getNet]
+  set gated_net [[$inst findITerm GCLK] getNet]
+  if {$clock_net eq "NULL" || $gated_net eq "NULL"} continue
+  if {![string match clknet_*core_clk* [$clock_net getName]]} continue
+  set total 0.0
+  set count 0
+  foreach sink [gated_clock_sinks $gated_net] {
+    set arrival [get_property [get_pins $sink] arrival_max_rise]
+    if {$arrival ne ""} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} continue
+  set late [expr {$total / $count - $register_arrival}]
+  lappend late_before $late
+  if {$late < 20.0} continue
+  set gate_arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+  set wanted [expr {$gate_arrival - $late}]
+  lassign [$clock_iterm getAvgXY] found gate_x gate_y
+  set best ""
+  set best_cost 1e18
+  foreach candidate $tree_nets {
+    lassign $candidate net x y arrival
+    if {$net eq $clock_net} continue
+    if {[dict exists $gate_load [$net getName]] && [dict get $gate_load [$net getName]] >= 3} continue
+    set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+    if {$distance > 60.0} continue
+    set cost [expr {abs($arrival - $wanted) + 0.5 * $distance}]
+    if {$cost < $best_cost} {
+      set best $candidate
+      set best_cost $cost
+    }
+  }
+  if {$best eq ""} continue
+  lassign $best net x y arrival
+  if {abs($arrival - $wanted) > $late - 15.0} continue
+  $clock_iterm disconnect
+  $clock_iterm connect $net
+  dict incr gate_load [$net getName]
+  incr gate_moves
+}
+estimate_parasitics -placement
+set late_after {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated_net [[$inst findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} continue
+  set total 0.0
+  set count 0
+  foreach sink [gated_clock_sinks $gated_net] {
+    set arrival [get_property [get_pins $sink] arrival_max_rise]
+    if {$arrival ne ""} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  if {$count > 0} {
+    lappend late_after [expr {$total / $count - $register_arrival}]
+  }
+}
+proc spread_text {values} {
+  set values [lsort -real $values]
+  return [format "%.1f to %.1f ps" [lindex $values 0] [lindex $values end]]
+}
+puts "top cts: $gate_moves clock gates moved up the tree; gated registers behind the mean by\
+  [spread_text $late_before] before, [spread_text $late_after] after"
+set register_arrival [mean_clock_arrival core_clk slow]
+set tile_target [expr {$register_arrival - $tile_insertion}]
+puts [format "top cts: registers' mean arrival %.1f ps, tile pin target %.1f ps" $register_arrival $tile_target]
+
 # Give the tiles a tree of their own from the clock root
 # The register tree reaches the strip's ends too late for the end tiles, whose registers would
 # then run up to 180 ps behind the top's (run top-cts-trial). Each column of two tiles gets a chain
-# of repeaters along the spine from the root, every chain with the same number of stages, and the
-# chains are then delayed together at the root until the tiles' registers meet the top's mean.
+# of repeaters along the spine, its first at the root buffer, and each chain is then delayed at its
+# head until its tiles' registers meet the top's mean.
+# The root sits west of the strip's centre, so the columns' runs differ from 97 to 345 um. With
+# one more buffer at the root and four stages in every chain, the east end column came 60 ps after
+# the target and the inner west column 39 ps before it (run top-route-2, first tree); every chain
+# now takes a stage per 115 um of its own run, about the length at which a BUFx12 stage is fastest
+# on M5, and the early ones are delayed.
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set root_buffer [[lindex [[[$block findBTerm core_clk] getNet] getITerms] 0] getInst]
@@ -45,9 +171,6 @@ proc new_clock_net {name} {
   return $net
 }
 
-set tile_net [new_clock_net tile_clock]
-set tile_root [new_clock_buffer $buffer_master tile_clock_root $root_x $root_y $root_net $tile_net]
-
 # Group the tiles' clock pins by column, since the two rows share x
 set columns [dict create]
 foreach macro $::top_macro_clocks {
@@ -58,19 +181,14 @@ foreach macro $::top_macro_clocks {
   dict lappend columns $pin_x $clock_pin
 }
 
-# Lay one chain per column, each with as many repeaters as the longest needs at 100 um a stage
-# Equal stage counts kept the columns within 65 ps of each other (run top-cts-trial), where a
-# stage count of its own for each column and delay cells on the near ones left every tile later.
-set stage_length [expr {100.0 * $dbu}]
-set stages 1
-dict for {column_x pins} $columns {
-  set stages [expr {max($stages, int(ceil(abs($column_x - $root_x) / $stage_length)))}]
-}
+# Lay one chain per column
+set stage_length [expr {115.0 * $dbu}]
 set column_index 0
 dict for {column_x pins} $columns {
-  set input_net $tile_net
+  set stages [expr {max(1, int(round(abs($column_x - $root_x) / $stage_length)))}]
+  set input_net $root_net
   for {set stage 1} {$stage <= $stages} {incr stage} {
-    set x [expr {$root_x + ($column_x - $root_x) * $stage / double($stages)}]
+    set x [expr {$root_x + ($column_x - $root_x) * ($stage - 1) / double($stages)}]
     set output_net [new_clock_net tile_clock_${column_index}_$stage]
     new_clock_buffer $buffer_master tile_clock_${column_index}_$stage $x $root_y $input_net $output_net
     set input_net $output_net
@@ -78,13 +196,46 @@ dict for {column_x pins} $columns {
   foreach pin $pins {
     $pin connect $input_net
   }
+  puts [format "top cts: tile column %d at x %.1f um, %d repeaters over %.1f um" $column_index \
+    [expr {$column_x / double($dbu)}] $stages [expr {abs($column_x - $root_x) / double($dbu)}]]
   incr column_index
 }
-puts "top cts: [dict size $columns] tile columns, $stages repeaters each"
 detailed_placement
 estimate_parasitics -placement
 
-# Delay the tiles' tree at its root, one buffer at a time, until it reaches the target
+# Delay each column that reaches its tiles early, at the head of its chain
+proc column_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set inst [[$pin getInst] getName]
+    set total [expr {$total + [get_property [get_pins $inst/core_clk] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+set column_index 0
+dict for {column_x pins} $columns {
+  set arrival [column_arrival $pins]
+  set head [$block findInst tile_clock_${column_index}_1]
+  set head_x [lindex [$head getLocation] 0]
+  set added 0
+  set tile_target [expr {[mean_clock_arrival core_clk slow] - $tile_insertion}]
+  while {$arrival < $tile_target - 10.0 && $added < 12} {
+    incr added
+    set name tile_clock_${column_index}_delay_$added
+    set delay_net [new_clock_net $name]
+    set input_pin [$head findITerm A]
+    $input_pin disconnect
+    $input_pin connect $delay_net
+    set head [new_clock_buffer $delay_master $name $head_x $root_y $root_net $delay_net]
+    estimate_parasitics -placement
+    set arrival [column_arrival $pins]
+    set tile_target [expr {[mean_clock_arrival core_clk slow] - $tile_insertion}]
+  }
+  puts [format "top cts: tile column %d, pin arrival %.1f ps after %d delay buffers" $column_index $arrival $added]
+  incr column_index
+}
+detailed_placement
+estimate_parasitics -placement
 proc tile_pin_arrival {} {
   set total 0.0
   set pins [get_pins -of_objects [get_cells -filter "ref_name == lbist_tile" *] -filter "name == core_clk"]
@@ -93,27 +244,10 @@ proc tile_pin_arrival {} {
   }
   return [expr {$total / [llength $pins]}]
 }
-set delay_count 0
-set tile_arrival [tile_pin_arrival]
-while {$tile_arrival < $tile_target - 10.0 && $delay_count < 12} {
-  incr delay_count
-  set delay [odb::dbInst_create $block $delay_master tile_clock_delay_$delay_count]
-  $delay setLocation $root_x $root_y
-  $delay setPlacementStatus PLACED
-  set delay_net [odb::dbNet_create $block tile_clock_delay_$delay_count]
-  $delay_net setSigType CLOCK
-  set root_output [$tile_root findITerm Y]
-  set tree_net [$root_output getNet]
-  $root_output disconnect
-  $root_output connect $delay_net
-  [$delay findITerm A] connect $delay_net
-  [$delay findITerm Y] connect $tree_net
-  estimate_parasitics -placement
-  set tile_arrival [tile_pin_arrival]
-}
-detailed_placement
-estimate_parasitics -placement
-puts [format "top cts: tiles' mean pin arrival %.1f ps after %d delay buffers" [tile_pin_arrival] $delay_count]
+set register_arrival [mean_clock_arrival core_clk slow]
+set tile_target [expr {$register_arrival - $tile_insertion}]
+puts [format "top cts: registers' mean arrival %.1f ps; tiles' mean pin arrival %.1f ps, target %.1f ps" \
+  $register_arrival [tile_pin_arrival] $tile_target]
 
 # Hang each SRAM on the nearest ungated leaf of the register tree
 # Gated nets are left out, since an SRAM clock must not stop with a clock gate.

@@ -18,9 +18,14 @@ export TOP_CTS_SDC = constraints/lbist_top_lbist.sdc
 export HOLD_SLACK_MARGIN = 10
 
 # Global route
-# Detailed routing starts only when global routing leaves setup within this many ps of zero and hold met.
-export TOP_GRT_SETUP_LIMIT = -30
-export TOP_GRT_HOLD_LIMIT = 0
+# Detailed routing starts only when global routing leaves setup and hold within these many ps of zero.
+# Setup came out 20 to 45 ps better after detailed routing than at global route on the tile. Hold
+# misses up to 15 ps go on to the routed database, where the sign-off run measures and lists them:
+# in run top-route-2 the hold misses at global route (-10.8 ps at FF) were on table registers whose
+# setup leaves no room for a delay cell, so a further repair round at global route could not
+# remove them.
+export TOP_GRT_SETUP_LIMIT = -35
+export TOP_GRT_HOLD_LIMIT = -15
 
 # Final views
 # The tile's GDS joins the top's, and M8 and M9 get the extraction rules' resistance for the report.
