@@ -132,12 +132,13 @@ and 100 C with OCV, and hold is also met at FF.
 Clock trees
    The tile has one ``core_clk`` tree of RVT buffers with its own clock
    gates. At the top, the registers and clock gates share one tree from a
-   root buffer at the centre. The tiles hang on a tree of their own: a chain
-   of repeaters along the spine from the root to each column of two tiles,
-   every chain with the same number of stages. Where the chains arrive early,
-   delay cells at their root hold them back until the tiles' own insertion
-   delay brings their registers level with the mean arrival of the top's
-   registers.
+   root buffer at the centre. Each clock gate whose registers run more than
+   20 ps behind the registers' mean then moves up that tree, to a net whose
+   arrival makes up the gate's own subtree. The tiles hang on a tree of their
+   own: a chain of repeaters along the spine from the root to each column of
+   two tiles, a stage per 115 um of its run. Delay cells at the head of each
+   chain hold it back until the tiles' own insertion delay brings their
+   registers level with the mean arrival of the top's registers.
    Each SRAM takes its clock from the nearest ungated leaf of the register
    tree. Port budgets at both levels count from the mean register arrival of
    the built tree. A tile whose registers run behind the top's loses hold on

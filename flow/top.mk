@@ -108,7 +108,7 @@ top-tile-interim:
 TOP_ROUTE_ORFS = $(TOP_ORFS) DESIGN_CONFIG=flow/top/route.mk
 top_route_run = $(TOP_ROUTE_ORFS) run RUN_SCRIPT=flow/scripts/$(1) RUN_LOG_NAME_STEM=$(2)
 
-TOP_CTS_INPUTS = flow/top/route.mk flow/scripts/top_cts_pre.tcl flow/scripts/top_cts.tcl
+TOP_CTS_INPUTS = flow/top/route.mk flow/scripts/top_cts_pre.tcl flow/scripts/top_cts.tcl flow/scripts/name_check.tcl
 TOP_ROUTE_INPUTS = flow/scripts/top_route_check.tcl
 TOP_FINAL_INPUTS = flow/scripts/top_final_pre.tcl flow/scripts/top_final_report.tcl $(TOP_TILE_VIEWS)/lbist_tile.gds
 

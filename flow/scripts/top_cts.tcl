@@ -189,7 +189,7 @@ dict for {column_x pins} $columns {
   set input_net $root_net
   for {set stage 1} {$stage <= $stages} {incr stage} {
     set x [expr {$root_x + ($column_x - $root_x) * ($stage - 1) / double($stages)}]
-    set output_net [new_clock_net tile_clock_${column_index}_$stage]
+    set output_net [new_clock_net tile_clock_net_${column_index}_$stage]
     new_clock_buffer $buffer_master tile_clock_${column_index}_$stage $x $root_y $input_net $output_net
     set input_net $output_net
   }
@@ -222,7 +222,7 @@ dict for {column_x pins} $columns {
   while {$arrival < $tile_target - 10.0 && $added < 12} {
     incr added
     set name tile_clock_${column_index}_delay_$added
-    set delay_net [new_clock_net $name]
+    set delay_net [new_clock_net tile_clock_net_${column_index}_delay_$added]
     set input_pin [$head findITerm A]
     $input_pin disconnect
     $input_pin connect $delay_net
@@ -296,6 +296,11 @@ unset_case_analysis [get_ports scan_en]
 # where the period is 5 ns.
 set_multicycle_path -setup 5 -from [get_ports scan_en]
 set_multicycle_path -hold 4 -from [get_ports scan_en]
+
+# Every net keeps a name of its own: a net named like an instance breaks the netlist for Yosys and
+# makes SPEF node names ambiguous (run top-route-2: 18 tile clock nets named as their drivers).
+source flow/scripts/name_check.tcl
+check_unique_names
 
 # Report the tree and slack before repair
 proc top_clock_report {stage} {
