@@ -35,6 +35,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched by placement after global placement"
 
+# Lockup latches end every top segment that enters a tile and stand at every clock-domain change
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each top scan segment that enters a tile, and each clock-domain change in a chain, has a DLLx1 lockup latch so that the next segment may be clocked later"
+
+# AHB-Lite transfer attributes that the register slave does not use
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst*", "ahb_hprot*", "ahb_htrans[0]"]
+reason = "the slave answers single-word register transfers only, so the burst type and the protection attributes of the AHB-Lite interface have no effect on it, and HTRANS[1] alone tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY)"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/models/lbist_sram_fault_pkg.sv", "rtl/models/fakeram_256x128.sv"]
