@@ -47,6 +47,48 @@ what = "unread_input"
 names = ["ahb_hburst*", "ahb_hprot*", "ahb_htrans[0]"]
 reason = "the slave answers single-word register transfers only, so the burst type and the protection attributes of the AHB-Lite interface have no effect on it, and HTRANS[1] alone tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY)"
 
+# Clock-domain crossings: the AHB-Lite (hclk) and TAP (tck) register crossings and status copies
+# into and out of core_clk, and the resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.u_crossing.ack", "u_ahb.u_crossing.closed", "u_ahb.u_crossing.core_reset_flag", "u_ahb.u_crossing.far_waiting", "u_ahb.u_crossing.req", "u_ahb.u_crossing.reset_ack", "u_ahb.u_status.ack_toggle", "u_ahb.u_status.snapshot_toggle", "u_tap.u_crossing.ack", "u_tap.u_crossing.closed", "u_tap.u_crossing.core_reset_flag", "u_tap.u_crossing.far_waiting", "u_tap.u_crossing.req", "u_tap.u_crossing.reset_ack", "u_tap.u_status.ack_toggle", "u_tap.u_status.snapshot_toggle"]
+reason = "request, acknowledge, closing and reset-flag levels of the register crossings and the toggles of the status copies; each enters the other domain through a two-flop synchroniser (lbist_sync)"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.first_stage"]
+reason = "the core reset is asserted at once and released through the core reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ahb.reset_q", "u_tap.trst_hold"]
+reason = "the fabric and TAP resets reach the far ends of their crossings only through the reset synchronisers of those ends"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+to = ["u_tap.trst_hold"]
+reason = "trst_n sets the TAP's one asynchronous flag at once and the first tck edge after its release clears it (IEEE 1149.1 asynchronous test reset); the flag feeds only the reset synchronisers and forces the controller's state, and the bench's reset_tap run releases trst_n with tck running and stopped"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.u_status.snapshot", "u_tap.u_status.snapshot"]
+to = ["u_ahb.u_status.copy", "u_tap.u_status.copy"]
+reason = "the status snapshot is held in core_clk while its toggle crosses, and the copy loads only on the synchronised toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.u_crossing.answer_rdata", "u_ahb.u_crossing.answer_error", "u_tap.u_crossing.answer_rdata", "u_tap.u_crossing.answer_error"]
+to = ["u_ahb.u_crossing.response_rdata", "u_ahb.u_crossing.response_error", "u_tap.u_crossing.response_rdata", "u_tap.u_crossing.response_error"]
+reason = "the core end holds the answer of a register access until the request closes, and the far end loads it only on the synchronised acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.u_crossing.held_write", "u_ahb.u_crossing.held_wdata", "u_ahb.u_crossing.held_addr", "u_tap.u_crossing.held_write", "u_tap.u_crossing.held_wdata", "u_tap.u_crossing.held_addr"]
+to = ["u_ahb.u_crossing.bus_write", "u_ahb.u_crossing.bus_wdata", "u_ahb.u_crossing.bus_addr", "u_tap.u_crossing.bus_write", "u_tap.u_crossing.bus_wdata", "u_tap.u_crossing.bus_addr"]
+reason = "the far end holds the access's direction, address and data while its request crosses, and the core end loads them only on the synchronised request"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/models/lbist_sram_fault_pkg.sv", "rtl/models/fakeram_256x128.sv"]
