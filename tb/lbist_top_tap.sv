@@ -24,11 +24,15 @@ module lbist_top_tap (
   state_t state = RESET;
   event   last_shift;
 
+  // trst_n falls at 1 ns, so that the TAP's asynchronous flag sees an edge whatever value a
+  // two-state simulator gives the signals at the start, as the level would set it in silicon
   initial begin
     tck = 1'b0;
-    trst_n = 1'b0;
+    trst_n = 1'b1;
     tms = 1'b1;
     tdi = 1'b0;
+    #1;
+    trst_n = 1'b0;
   end
 
   // Run tck while enabled, parked low

@@ -832,9 +832,13 @@ module lbist_top_tb;
   endtask
 
   task automatic power_on();
+    // Hold the design's assertions off until the core reset has reached every flop: a netlist
+    // run starts its flops from random values, so a check's copy of the reset can power up high.
+    $assertoff;
     #20;
     release_fabric_reset();
     #20;
+    $asserton;
     core_rst_n = 1'b1;
     tap.release_trst();
     tap.leave_reset();
