@@ -92,3 +92,14 @@ Runs
      - not run
      - not read
      - top_route_1.rst
+   * - top-route-2
+     - top
+     - 3528237
+     - routed, GDS, full sign-off run (not signed off)
+     - -55.9
+     - -1022.0
+     - -16.3 (FF -17.9)
+     - 0
+     - 0 router markers; 14 M9.W.5 in the deck
+     - 4,257.1 (top's own cells)
+     - top_route_2.rst

@@ -12,14 +12,20 @@ signatures, memory BIST, an IEEE 1149.1 TAP and an AHB-Lite slave.
 
 The routed tile at `COMPACT_WIDTH` = 160 (run tile-route-2): the monitor
 keep-out is the square at the south-west corner, the cluster edge is at the
-bottom, and M5 and M6 straps cross the rows. The placed strip top is in
-`runs/images/top_placed.png`.
+bottom, and M5 and M6 straps cross the rows.
+
+![routed top](runs/images/top_routed.png)
+
+The routed strip top (run top-route-2): eight tiles in two mirrored rows, the
+spine channel between them with the top's stage registers and the tiles'
+clock chains, and the centre block with the six SRAMs and the scheduler.
 
 The block is **not signed off**. The tile is routed to GDS and `signoff run
-signoff/lbist_tile.toml` gives SIGNOFF PASS (run tile-route-2). The top has
-its clock tree, but its global route stops in pin access on two tile pins
-(run top-route-1), so the top has no routed database, GDS or full sign-off
-run yet. The open items are listed in `signoff/pending` and below.
+signoff/lbist_tile.toml` gives SIGNOFF PASS (runs tile-route-2 and
+top-route-2). The top is routed to GDS with no router markers (run
+top-route-2), and `signoff run signoff/lbist_top.toml` has run in full on it:
+it fails on timing, slew, the M9 straps, two equivalence points and its
+mutation bar, as listed below and in `signoff/pending`.
 
 The RTL is frozen at commit d83962d. A later RTL change needs a reason from
 a report, a review or a failing test, recorded in `runs/`.
@@ -28,18 +34,19 @@ a report, a review or a failing test, recorded in `runs/`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| tile, `signoff run` in every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 27 checks; setup +71.2 ps (SS), hold +12.1 ps (FF); 0 router markers | tile-route-2, 9540f63 |
+| tile, `signoff run` in every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 28 checks; setup +71.2 ps (SS), hold +12.1 ps (FF); 0 router markers; rebuilt from an empty build folder with the same figures in top-route-2 | tile-route-2, 9540f63 |
 | tile static IR drop | at most 0.4% | 0.37% VDD, 0.33% VSS | tile-route-2, 9540f63 |
 | tile size | about 24,000 instances | 24,578 placed with hold cells (18,174 after synthesis) | tile-route-2, 9540f63 |
 | tile outline | 3:1 at 52% | 143.64 x 48.06 um, 52.1% at the floorplan, 63.1% routed | tile-route-2, 9540f63 |
-| top clock tree | setup and hold met at SS and FF | setup 0.0 ps, hold +17.0 ps (SS), +4.5 ps (FF), placement parasitics | top-route-1, 95d448d |
-| top routing, GDS, sign-off | SIGNOFF PASS | **not reached**: pin access fails on `u_tile0/scan_in[0]` and `u_tile4/scan_in[0]` | top-route-1, 95d448d |
-| strip | about 760 x 110 um, 12 um spine, plain channels at most 12 um | 743.04 x 109.35 um, spine 12.15 um, plain channels 4.536 um (`make check-channels`) | top-place-1, 9bd344b |
+| top clock tree | setup and hold met at SS and FF | tile pins 355 to 366 ps for a target of 352 ps (SS); 49 hold buffers at the tree, where the previous tree took 3,476 | top-route-2, 3528237 |
+| top routing, GDS | no router markers | 0 markers; 28,197 logic cells, 4,257.1 um2 of the top's own cells | top-route-2, 3528237 |
+| top, `signoff run` in every mode at SS, TT and FF | SIGNOFF PASS | **not signed off**: setup -55.9 ps (SS), hold -16.3 ps (SS) and -17.9 ps (FF); slew 7.65 ns on the unbuffered `owner_mbist` net; M9 straps too wide (14 DRC markers) and no IR figure; 16 tile scan inputs and 5 undecided registers in the equivalence checks; mutants 25 of 30 | top-route-2, 3528237 |
+| strip | about 760 x 110 um, 12 um spine, plain channels at most 12 um | 743.04 x 109.35 um, spine 12.0 um, plain channels 4.536 um (`make check-channels`) | top-route-2, 3528237 |
 | keep-out | 14 x 14 um, no cells, no M1 to M4 routing | clear, with M1 to M4 blockages | tile-w160, d73b2a7 |
-| SLVT share | at most 32% of cells | tile 15.4% (tile-route-1), top 16.5% (placed) | `make check-slvt`; top-place-1 |
-| scan chains | 16 per level within 2%, lockup latches | tile 376 to 377 flops; top segments 367 to 368 flops with 26 lockup latches; shift simulation passes on all 32 chains (routed tile, placed top) | `make scan-sim-tile scan-sim-top` |
-| clock skew, tile | at most 88.9 ps (own check) | 26.1 ps at SS, 19.7 ps at FF | `make check-clocks`, tile-route-1 |
-| static IR drop at the top | at most 2.0% at the workload's power | **3.23% VDD, 3.51% VSS** (placed, tiles at an estimated 34 mW, not run again at the measured 15.6 mW) | top-place-1, 9bd344b |
+| SLVT share | at most 32% of cells | tile 14.6%, top 13.6% (routed) | `make check-slvt`, top-route-2 |
+| scan chains | 16 per level within 2%, lockup latches | tile 376 to 377 flops; top segments 367 to 368 flops with 26 lockup latches; shift simulation passes on all 32 chains of the routed netlists | `make scan-sim-tile scan-sim-top`, top-route-2 |
+| clock skew | tile at most 88.9 ps; tile to top at each spine edge at most 150.8 ps (own checks) | tile 44.7 ps (SS), 24.6 ps (FF); spine edges 73.8 to 128.8 ps (SS), 32.0 to 80.8 ps (FF) | `make check-clocks`, top-route-2 |
+| static IR drop at the top | at most 2.0% at the workload's power | **not measured**: sign-off finds no M9 supply wire under the bump sources | top-route-2, 3528237 |
 | throughput | at most 1 idle cycle at a switch, none elsewhere | 0 and 0 (tile and top benches) | bench runs, 6dec01d |
 | phase command | at most 7 cycles, equal in all tiles | 6 (tile part measured as 4); equal, checked every cycle in the top bench | bench runs, 6dec01d |
 | coverage | 90% of lines and branches | tile 100% and 100%; top 98.3% and 95.3% | CI, 95d448d |
@@ -56,33 +63,43 @@ Closed:
 - The RTL of both levels at full size, with `COMPACT_WIDTH` set to 160, and
   frozen at d83962d.
 - The reference model (`model/lbist_model.py`), the tile and top testbenches
-  with their mutation and coverage checks in CI.
+  with their mutation and coverage checks in CI. The top bench runs a session
+  of exactly one pattern group (`one_group`).
 - Constraints by mode: tile `lbist` and `shift`; top `lbist`, `mbist`, `tap`,
-  `shift` and `capture`.
+  `shift` and `capture`. The top's clock-domain crossings, lockup latches
+  and unused AHB-Lite inputs are listed in `signoff/lbist_top.toml` with
+  their reasons (`--only crossings`: 15 of 15, `--only structure`: 7 of 7).
 - The tile to GDS with SIGNOFF PASS, and its views for the top, one corner per
   session (`make tile-views`).
-- The top's clock tree (`make top-cts`), with the tiles on a tree of their own
-  (`runs/top_cts_trial.rst`).
-- The project's own checks: SLVT share, tile utilization, plain channel width,
-  clock skew and insertion (`make layout-checks`), flat timing in sta
-  (`make flat-timing`), scan shift through every chain and the hand-off
-  simulations on netlists (`make netlist-sim`), and the four-state reset run
-  (`make xcheck`). Each has a fault target that must fail.
+- The top to GDS (`make top-final`, run top-route-2): tiles on the top's M4
+  track grid, every clock gate moved up the tree by its own subtree, the
+  tiles' clock chains delayed per column to the target, no router markers.
+- The project's own checks, each with a fault target that must fail: SLVT
+  share, tile utilization, plain channel width, clock skew and insertion
+  (`make layout-checks`, all pass on the routed levels), scan shift through
+  every chain and the hand-off simulations (scan shift, March C- through the
+  TAP, `short_group` and `one_group`) on the routed netlists (`make
+  netlist-sim`, all pass), the four-state reset run (`make xcheck`), and flat
+  timing in sta (`make flat-timing`, which runs and fails; see below).
 
 Open (each stands in `signoff/pending`):
-- The top's global route stops in pin access on two tile pins (run
-  top-route-1). The top's routing, GDS, full sign-off run, views, flat timing
-  and its part of the clock and netlist checks wait for it. `make top-views`
-  and `make handoff` are written but have not run.
-- The top's mutation check catches 25 of 30 mutants over all modules, one
-  short of the bar. None of the six survivors can be shown at the top's ports
-  by any input the interface allows (`runs/mutants.rst`).
-- The top's IR drop at placement misses its 2.0% share with an estimated tile
-  power twice the tile's measured one.
-- The end tiles' registers run about 55 ps behind the top's mean (run
-  top-route-1), which their hold margin on the cluster inputs must absorb.
-- No bench run executes exactly one pattern group; the hand-off simulation
-  uses `short_group`, which runs five.
+- The top is not signed off. `signoff run signoff/lbist_top.toml` (run
+  top-route-2) misses on setup (-55.9 ps at SS, into the scheduler's table
+  bank and bus read data) and hold (-17.9 ps at FF); on slew, since the
+  `owner_mbist` net drives 706 pins from one inverter that the flow's case
+  analysis kept from repair; on the M9 straps under the bumps, 16 um wide
+  where the deck allows 2 um, which also leaves IR without a source on a
+  supply wire; and on its mutation bar (25 of 30). Each needs a rebuild of
+  the top or a repair of its routed database, neither done yet.
+- Flat timing in sta fails in every mode: hold inside the tiles is 7 ps (SS)
+  and 28 ps (FF) worse than the top timed on the tile views shows, and the
+  shift and capture modes carry the `owner_mbist` slew and a -225 ps hold
+  into the TAP crossing's reset synchroniser, where those modes put `tck` on
+  `core_clk`.
+- The equivalence and RTL checks cannot take the 16 rewired scan inputs at
+  the heads of the top's chains (a `tool:` row; the scan shift simulation
+  stands in), and the RTL proof leaves 5 registers undecided.
+- `make top-views` and `make handoff` are written but have not run.
 - The test clock muxes synthesize to SLVT gates at the root of the `hclk` and
   `tck` trees; the specification asks for RVT clock cells.
 - The Icarus run needs a rewritten copy of the SRAM fault package, whose
@@ -113,7 +130,10 @@ damaged copy, where it must fail.
 
 `make signoff` builds both levels from a clean checkout to GDS, runs the
 sign-off command at each and then the project's own checks. It takes hours
-and runs outside CI; at present it stops at the top's global route.
+and runs outside CI; the top's sign-off and flat timing fail at present.
+Both flows run at 8 threads (the tile's `NUM_CORES`, the top's `TOP_CORES`),
+since a run repeats exactly only at the same thread count; the tile takes
+about an hour and the top about two and a half on 15 cores (run top-route-2).
 
 ## Make targets
 
