@@ -183,10 +183,10 @@ inputs listed). Its lines, shortened::
           fail rule/M9.W.5: 14 of 'Max. width of M9 : 2000nm'
     OPEN  mutants      1 of 2 items passed (25 of 30, listed)
 
-The sdc, constrained and exceptions audits of the four modes were still
-running after 80 minutes (they took about 250 s each on the synthesised top
-in CI's early run), so clocks, levels, goals, faults and record have no
-verdict from this run, and ``runs/signoff.csv`` was not rewritten.
+The sdc, constrained and exceptions audits of the modes had not finished
+after 70 minutes (they take about 250 s each on the synthesised top in CI's
+early run) and the run was stopped, so clocks, levels, goals, faults and
+record have no verdict from it, and ``runs/signoff.csv`` was not rewritten.
 
 Diagnosis and what followed:
 
@@ -235,6 +235,20 @@ Own checks on the routed levels
 Not run
 -------
 
-``make top-views`` and ``make handoff``; a repair of the routed top; the
-tree of ``flow/scripts/top_cts.tcl`` with the nets named apart has not run
-yet (this run's names were changed on the routed database).
+A repair of the routed top. The tree of ``flow/scripts/top_cts.tcl`` with
+the nets named apart has not run yet (this run's names were changed on the
+routed database).
+
+Views and hand-off
+------------------
+
+``make handoff`` collected both levels in ``build/handoff`` after the top's
+views were written one corner a session (``flow/scripts/top_views.tcl``, run
+with the flow's commands at 4 threads). The view sessions read::
+
+    top views: slow, setup 129.6 ps, hold -72.1 ps
+    top views: fast, setup 281.8 ps, hold -41.6 ps
+
+These sessions leave the driving cells out, so the ports see ideal input
+transitions; why hold reads so far below sign-off's -16.3 ps is not
+investigated yet.

@@ -23,9 +23,12 @@ clock chains, and the centre block with the six SRAMs and the scheduler.
 The block is **not signed off**. The tile is routed to GDS and `signoff run
 signoff/lbist_tile.toml` gives SIGNOFF PASS (runs tile-route-2 and
 top-route-2). The top is routed to GDS with no router markers (run
-top-route-2), and `signoff run signoff/lbist_top.toml` has run in full on it:
-it fails on timing, slew, the M9 straps, two equivalence points and its
-mutation bar, as listed below and in `signoff/pending`.
+top-route-2), and `signoff run signoff/lbist_top.toml` has run on it. It
+fails on timing, slew, the M9 straps, two equivalence points and its
+mutation bar, as listed below and in `signoff/pending`. Its sdc, constrained
+and exceptions audits had not finished after 70 minutes and were stopped,
+so the clocks, levels, goals and faults checks have no verdict on the routed
+top yet; the same audits pass on the synthesized top in CI.
 
 The RTL is frozen at commit d83962d. A later RTL change needs a reason from
 a report, a review or a failing test, recorded in `runs/`.
@@ -99,7 +102,10 @@ Open (each stands in `signoff/pending`):
 - The equivalence and RTL checks cannot take the 16 rewired scan inputs at
   the heads of the top's chains (a `tool:` row; the scan shift simulation
   stands in), and the RTL proof leaves 5 registers undecided.
-- `make top-views` and `make handoff` are written but have not run.
+- `make top-views` and `make handoff` have run once (run top-route-2) and
+  collect both levels in `build/handoff`. The top's view sessions read hold
+  at -72.1 ps (slow) and -41.6 ps (fast) with the driving cells left out, far
+  below sign-off's figure; not investigated yet.
 - The test clock muxes synthesize to SLVT gates at the root of the `hclk` and
   `tck` trees; the specification asks for RVT clock cells.
 - The Icarus run needs a rewritten copy of the SRAM fault package, whose
