@@ -35,8 +35,8 @@ TOP_SYNTH_INPUTS = rtl/pkg/lbist_pkg.sv \
   flow/top/config.mk flow/scripts/top_synth_canonicalize.tcl
 TOP_FLOORPLAN_INPUTS = $(TOP_TILE_VIEWS)/lbist_tile.lef $(TOP_TILE_VIEWS)/lbist_tile_slow.lib \
   $(TOP_TILE_VIEWS)/lbist_tile_fast.lib flow/scripts/top_strip.tcl flow/scripts/top_outline.tcl \
-  flow/scripts/top_floorplan.tcl flow/scripts/top_pdn.tcl $(sort $(wildcard flow/scripts/scan_*.tcl))
-TOP_PLACE_INPUTS = flow/scripts/top_global_place.tcl flow/scripts/scan_enable.tcl
+  flow/scripts/top_floorplan.tcl flow/scripts/top_pdn.tcl flow/scripts/top_pdn_check.tcl $(sort $(wildcard flow/scripts/scan_*.tcl))
+TOP_PLACE_INPUTS = flow/scripts/top_global_place.tcl flow/scripts/scan_enable.tcl flow/scripts/top_resize.tcl
 TOP_REPORT_INPUTS = flow/scripts/top_timing.tcl flow/scripts/top_image.tcl
 TOP_GROUTE_INPUTS = flow/scripts/top_groute.tcl
 TOP_IR_INPUTS = flow/scripts/top_ir.tcl
@@ -109,7 +109,7 @@ TOP_ROUTE_ORFS = $(TOP_ORFS) DESIGN_CONFIG=flow/top/route.mk
 top_route_run = $(TOP_ROUTE_ORFS) run RUN_SCRIPT=flow/scripts/$(1) RUN_LOG_NAME_STEM=$(2)
 
 TOP_CTS_INPUTS = flow/top/route.mk flow/scripts/top_cts_pre.tcl flow/scripts/top_cts.tcl flow/scripts/name_check.tcl
-TOP_ROUTE_INPUTS = flow/scripts/top_route_check.tcl
+TOP_ROUTE_INPUTS = flow/scripts/top_grt_capture.tcl flow/scripts/top_route_check.tcl
 TOP_FINAL_INPUTS = flow/scripts/top_final_pre.tcl flow/scripts/top_final_report.tcl $(TOP_TILE_VIEWS)/lbist_tile.gds
 
 $(eval $(call top_stamp,cts,$(TOP_CTS_INPUTS),$(TOP_STAMPS)/place.sha))
@@ -125,12 +125,16 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha $(TOP_RESULTS)/3_place.odb
 	$(TOP_ROUTE_ORFS) do-cts
 	@cat $(TOP_REPORTS)/top_cts.rpt
 
+# Global route with the flow's lbist-mode repair, then the capture-mode hold repair on its result.
 # Detailed routing starts only after the check of the global route passes.
 top-route: $(TOP_RESULTS)/5_route.odb
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.sha $(TOP_RESULTS)/4_cts.odb
 	$(TOP_ROUTE_ORFS) clean_route clean_finish
 	$(TOP_ROUTE_ORFS) do-5_1_grt
+	mv $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt_flow.odb
+	$(call top_route_run,top_grt_capture.tcl,top_grt_capture)
+	@cat $(TOP_REPORTS)/top_grt_capture.rpt
 	$(call top_route_run,top_route_check.tcl,top_route_check)
 	$(TOP_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 

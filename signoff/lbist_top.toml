@@ -6,11 +6,12 @@ design = "designs/lbist_top.json"
 # with -D tile_views=build/tile/results/asap7/lbist_tile/base.
 [vars]
 tile_views = "build/tile/views"
+top_results = "build/top/results/asap7/lbist_top/base"
 
 [files]
-synth = "build/top/results/asap7/lbist_top/base/1_2_yosys.v"
-odb = "build/top/results/asap7/lbist_top/base/6_final.odb"
-gds = "build/top/results/asap7/lbist_top/base/6_final.gds"
+synth = "$top_results/1_2_yosys.v"
+odb = "$top_results/6_final.odb"
+gds = "$top_results/6_final.gds"
 
 [[mode]]
 name = "lbist"
@@ -104,296 +105,296 @@ from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
 # Bump positions, as flow/scripts/top_pdn.tcl writes them to flow/top/lbist_top_bumps.toml
 sources.VDD = [
-  ["M9", 5.412, 24.675],
-  ["M9", 5.412, 30.675],
-  ["M9", 5.412, 36.675],
+  ["M9", 6.012, 24.675],
+  ["M9", 6.012, 30.675],
+  ["M9", 6.012, 36.675],
   ["M9", 11.412, 24.675],
   ["M9", 11.412, 30.675],
   ["M9", 11.412, 36.675],
-  ["M9", 17.412, 24.675],
-  ["M9", 17.412, 30.675],
-  ["M9", 17.412, 36.675],
-  ["M9", 101.412, 24.675],
-  ["M9", 101.412, 30.675],
-  ["M9", 101.412, 36.675],
+  ["M9", 16.812, 24.675],
+  ["M9", 16.812, 30.675],
+  ["M9", 16.812, 36.675],
+  ["M9", 102.012, 24.675],
+  ["M9", 102.012, 30.675],
+  ["M9", 102.012, 36.675],
   ["M9", 107.412, 24.675],
   ["M9", 107.412, 30.675],
   ["M9", 107.412, 36.675],
-  ["M9", 113.412, 24.675],
-  ["M9", 113.412, 30.675],
-  ["M9", 113.412, 36.675],
-  ["M9", 197.412, 24.675],
-  ["M9", 197.412, 30.675],
-  ["M9", 197.412, 36.675],
+  ["M9", 112.812, 24.675],
+  ["M9", 112.812, 30.675],
+  ["M9", 112.812, 36.675],
+  ["M9", 198.012, 24.675],
+  ["M9", 198.012, 30.675],
+  ["M9", 198.012, 36.675],
   ["M9", 203.412, 24.675],
   ["M9", 203.412, 30.675],
   ["M9", 203.412, 36.675],
-  ["M9", 209.412, 24.675],
-  ["M9", 209.412, 30.675],
-  ["M9", 209.412, 36.675],
-  ["M9", 293.412, 24.675],
-  ["M9", 293.412, 30.675],
-  ["M9", 293.412, 36.675],
+  ["M9", 208.812, 24.675],
+  ["M9", 208.812, 30.675],
+  ["M9", 208.812, 36.675],
+  ["M9", 294.012, 24.675],
+  ["M9", 294.012, 30.675],
+  ["M9", 294.012, 36.675],
   ["M9", 299.412, 24.675],
   ["M9", 299.412, 30.675],
   ["M9", 299.412, 36.675],
-  ["M9", 305.412, 24.675],
-  ["M9", 305.412, 30.675],
-  ["M9", 305.412, 36.675],
-  ["M9", 389.412, 24.675],
-  ["M9", 389.412, 30.675],
-  ["M9", 389.412, 36.675],
+  ["M9", 304.812, 24.675],
+  ["M9", 304.812, 30.675],
+  ["M9", 304.812, 36.675],
+  ["M9", 390.012, 24.675],
+  ["M9", 390.012, 30.675],
+  ["M9", 390.012, 36.675],
   ["M9", 395.412, 24.675],
   ["M9", 395.412, 30.675],
   ["M9", 395.412, 36.675],
-  ["M9", 401.412, 24.675],
-  ["M9", 401.412, 30.675],
-  ["M9", 401.412, 36.675],
-  ["M9", 485.412, 24.675],
-  ["M9", 485.412, 30.675],
-  ["M9", 485.412, 36.675],
+  ["M9", 400.812, 24.675],
+  ["M9", 400.812, 30.675],
+  ["M9", 400.812, 36.675],
+  ["M9", 486.012, 24.675],
+  ["M9", 486.012, 30.675],
+  ["M9", 486.012, 36.675],
   ["M9", 491.412, 24.675],
   ["M9", 491.412, 30.675],
   ["M9", 491.412, 36.675],
-  ["M9", 497.412, 24.675],
-  ["M9", 497.412, 30.675],
-  ["M9", 497.412, 36.675],
-  ["M9", 581.412, 24.675],
-  ["M9", 581.412, 30.675],
-  ["M9", 581.412, 36.675],
+  ["M9", 496.812, 24.675],
+  ["M9", 496.812, 30.675],
+  ["M9", 496.812, 36.675],
+  ["M9", 582.012, 24.675],
+  ["M9", 582.012, 30.675],
+  ["M9", 582.012, 36.675],
   ["M9", 587.412, 24.675],
   ["M9", 587.412, 30.675],
   ["M9", 587.412, 36.675],
-  ["M9", 593.412, 24.675],
-  ["M9", 593.412, 30.675],
-  ["M9", 593.412, 36.675],
-  ["M9", 677.412, 24.675],
-  ["M9", 677.412, 30.675],
-  ["M9", 677.412, 36.675],
+  ["M9", 592.812, 24.675],
+  ["M9", 592.812, 30.675],
+  ["M9", 592.812, 36.675],
+  ["M9", 678.012, 24.675],
+  ["M9", 678.012, 30.675],
+  ["M9", 678.012, 36.675],
   ["M9", 683.412, 24.675],
   ["M9", 683.412, 30.675],
   ["M9", 683.412, 36.675],
-  ["M9", 689.412, 24.675],
-  ["M9", 689.412, 30.675],
-  ["M9", 689.412, 36.675],
-  ["M9", 5.412, 72.675],
-  ["M9", 5.412, 78.675],
-  ["M9", 5.412, 84.675],
+  ["M9", 688.812, 24.675],
+  ["M9", 688.812, 30.675],
+  ["M9", 688.812, 36.675],
+  ["M9", 6.012, 72.675],
+  ["M9", 6.012, 78.675],
+  ["M9", 6.012, 84.675],
   ["M9", 11.412, 72.675],
   ["M9", 11.412, 78.675],
   ["M9", 11.412, 84.675],
-  ["M9", 17.412, 72.675],
-  ["M9", 17.412, 78.675],
-  ["M9", 17.412, 84.675],
-  ["M9", 101.412, 72.675],
-  ["M9", 101.412, 78.675],
-  ["M9", 101.412, 84.675],
+  ["M9", 16.812, 72.675],
+  ["M9", 16.812, 78.675],
+  ["M9", 16.812, 84.675],
+  ["M9", 102.012, 72.675],
+  ["M9", 102.012, 78.675],
+  ["M9", 102.012, 84.675],
   ["M9", 107.412, 72.675],
   ["M9", 107.412, 78.675],
   ["M9", 107.412, 84.675],
-  ["M9", 113.412, 72.675],
-  ["M9", 113.412, 78.675],
-  ["M9", 113.412, 84.675],
-  ["M9", 197.412, 72.675],
-  ["M9", 197.412, 78.675],
-  ["M9", 197.412, 84.675],
+  ["M9", 112.812, 72.675],
+  ["M9", 112.812, 78.675],
+  ["M9", 112.812, 84.675],
+  ["M9", 198.012, 72.675],
+  ["M9", 198.012, 78.675],
+  ["M9", 198.012, 84.675],
   ["M9", 203.412, 72.675],
   ["M9", 203.412, 78.675],
   ["M9", 203.412, 84.675],
-  ["M9", 209.412, 72.675],
-  ["M9", 209.412, 78.675],
-  ["M9", 209.412, 84.675],
-  ["M9", 293.412, 72.675],
-  ["M9", 293.412, 78.675],
-  ["M9", 293.412, 84.675],
+  ["M9", 208.812, 72.675],
+  ["M9", 208.812, 78.675],
+  ["M9", 208.812, 84.675],
+  ["M9", 294.012, 72.675],
+  ["M9", 294.012, 78.675],
+  ["M9", 294.012, 84.675],
   ["M9", 299.412, 72.675],
   ["M9", 299.412, 78.675],
   ["M9", 299.412, 84.675],
-  ["M9", 305.412, 72.675],
-  ["M9", 305.412, 78.675],
-  ["M9", 305.412, 84.675],
-  ["M9", 389.412, 72.675],
-  ["M9", 389.412, 78.675],
-  ["M9", 389.412, 84.675],
+  ["M9", 304.812, 72.675],
+  ["M9", 304.812, 78.675],
+  ["M9", 304.812, 84.675],
+  ["M9", 390.012, 72.675],
+  ["M9", 390.012, 78.675],
+  ["M9", 390.012, 84.675],
   ["M9", 395.412, 72.675],
   ["M9", 395.412, 78.675],
   ["M9", 395.412, 84.675],
-  ["M9", 401.412, 72.675],
-  ["M9", 401.412, 78.675],
-  ["M9", 401.412, 84.675],
-  ["M9", 485.412, 72.675],
-  ["M9", 485.412, 78.675],
-  ["M9", 485.412, 84.675],
+  ["M9", 400.812, 72.675],
+  ["M9", 400.812, 78.675],
+  ["M9", 400.812, 84.675],
+  ["M9", 486.012, 72.675],
+  ["M9", 486.012, 78.675],
+  ["M9", 486.012, 84.675],
   ["M9", 491.412, 72.675],
   ["M9", 491.412, 78.675],
   ["M9", 491.412, 84.675],
-  ["M9", 497.412, 72.675],
-  ["M9", 497.412, 78.675],
-  ["M9", 497.412, 84.675],
-  ["M9", 581.412, 72.675],
-  ["M9", 581.412, 78.675],
-  ["M9", 581.412, 84.675],
+  ["M9", 496.812, 72.675],
+  ["M9", 496.812, 78.675],
+  ["M9", 496.812, 84.675],
+  ["M9", 582.012, 72.675],
+  ["M9", 582.012, 78.675],
+  ["M9", 582.012, 84.675],
   ["M9", 587.412, 72.675],
   ["M9", 587.412, 78.675],
   ["M9", 587.412, 84.675],
-  ["M9", 593.412, 72.675],
-  ["M9", 593.412, 78.675],
-  ["M9", 593.412, 84.675],
-  ["M9", 677.412, 72.675],
-  ["M9", 677.412, 78.675],
-  ["M9", 677.412, 84.675],
+  ["M9", 592.812, 72.675],
+  ["M9", 592.812, 78.675],
+  ["M9", 592.812, 84.675],
+  ["M9", 678.012, 72.675],
+  ["M9", 678.012, 78.675],
+  ["M9", 678.012, 84.675],
   ["M9", 683.412, 72.675],
   ["M9", 683.412, 78.675],
   ["M9", 683.412, 84.675],
-  ["M9", 689.412, 72.675],
-  ["M9", 689.412, 78.675],
-  ["M9", 689.412, 84.675]
+  ["M9", 688.812, 72.675],
+  ["M9", 688.812, 78.675],
+  ["M9", 688.812, 84.675]
 ]
 sources.VSS = [
-  ["M9", 53.412, 24.675],
-  ["M9", 53.412, 30.675],
-  ["M9", 53.412, 36.675],
+  ["M9", 54.012, 24.675],
+  ["M9", 54.012, 30.675],
+  ["M9", 54.012, 36.675],
   ["M9", 59.412, 24.675],
   ["M9", 59.412, 30.675],
   ["M9", 59.412, 36.675],
-  ["M9", 65.412, 24.675],
-  ["M9", 65.412, 30.675],
-  ["M9", 65.412, 36.675],
-  ["M9", 149.412, 24.675],
-  ["M9", 149.412, 30.675],
-  ["M9", 149.412, 36.675],
+  ["M9", 64.812, 24.675],
+  ["M9", 64.812, 30.675],
+  ["M9", 64.812, 36.675],
+  ["M9", 150.012, 24.675],
+  ["M9", 150.012, 30.675],
+  ["M9", 150.012, 36.675],
   ["M9", 155.412, 24.675],
   ["M9", 155.412, 30.675],
   ["M9", 155.412, 36.675],
-  ["M9", 161.412, 24.675],
-  ["M9", 161.412, 30.675],
-  ["M9", 161.412, 36.675],
-  ["M9", 245.412, 24.675],
-  ["M9", 245.412, 30.675],
-  ["M9", 245.412, 36.675],
+  ["M9", 160.812, 24.675],
+  ["M9", 160.812, 30.675],
+  ["M9", 160.812, 36.675],
+  ["M9", 246.012, 24.675],
+  ["M9", 246.012, 30.675],
+  ["M9", 246.012, 36.675],
   ["M9", 251.412, 24.675],
   ["M9", 251.412, 30.675],
   ["M9", 251.412, 36.675],
-  ["M9", 257.412, 24.675],
-  ["M9", 257.412, 30.675],
-  ["M9", 257.412, 36.675],
-  ["M9", 341.412, 24.675],
-  ["M9", 341.412, 30.675],
-  ["M9", 341.412, 36.675],
+  ["M9", 256.812, 24.675],
+  ["M9", 256.812, 30.675],
+  ["M9", 256.812, 36.675],
+  ["M9", 342.012, 24.675],
+  ["M9", 342.012, 30.675],
+  ["M9", 342.012, 36.675],
   ["M9", 347.412, 24.675],
   ["M9", 347.412, 30.675],
   ["M9", 347.412, 36.675],
-  ["M9", 353.412, 24.675],
-  ["M9", 353.412, 30.675],
-  ["M9", 353.412, 36.675],
-  ["M9", 437.412, 24.675],
-  ["M9", 437.412, 30.675],
-  ["M9", 437.412, 36.675],
+  ["M9", 352.812, 24.675],
+  ["M9", 352.812, 30.675],
+  ["M9", 352.812, 36.675],
+  ["M9", 438.012, 24.675],
+  ["M9", 438.012, 30.675],
+  ["M9", 438.012, 36.675],
   ["M9", 443.412, 24.675],
   ["M9", 443.412, 30.675],
   ["M9", 443.412, 36.675],
-  ["M9", 449.412, 24.675],
-  ["M9", 449.412, 30.675],
-  ["M9", 449.412, 36.675],
-  ["M9", 533.412, 24.675],
-  ["M9", 533.412, 30.675],
-  ["M9", 533.412, 36.675],
+  ["M9", 448.812, 24.675],
+  ["M9", 448.812, 30.675],
+  ["M9", 448.812, 36.675],
+  ["M9", 534.012, 24.675],
+  ["M9", 534.012, 30.675],
+  ["M9", 534.012, 36.675],
   ["M9", 539.412, 24.675],
   ["M9", 539.412, 30.675],
   ["M9", 539.412, 36.675],
-  ["M9", 545.412, 24.675],
-  ["M9", 545.412, 30.675],
-  ["M9", 545.412, 36.675],
-  ["M9", 629.412, 24.675],
-  ["M9", 629.412, 30.675],
-  ["M9", 629.412, 36.675],
+  ["M9", 544.812, 24.675],
+  ["M9", 544.812, 30.675],
+  ["M9", 544.812, 36.675],
+  ["M9", 630.012, 24.675],
+  ["M9", 630.012, 30.675],
+  ["M9", 630.012, 36.675],
   ["M9", 635.412, 24.675],
   ["M9", 635.412, 30.675],
   ["M9", 635.412, 36.675],
-  ["M9", 641.412, 24.675],
-  ["M9", 641.412, 30.675],
-  ["M9", 641.412, 36.675],
-  ["M9", 725.412, 24.675],
-  ["M9", 725.412, 30.675],
-  ["M9", 725.412, 36.675],
+  ["M9", 640.812, 24.675],
+  ["M9", 640.812, 30.675],
+  ["M9", 640.812, 36.675],
+  ["M9", 726.012, 24.675],
+  ["M9", 726.012, 30.675],
+  ["M9", 726.012, 36.675],
   ["M9", 731.412, 24.675],
   ["M9", 731.412, 30.675],
   ["M9", 731.412, 36.675],
-  ["M9", 737.412, 24.675],
-  ["M9", 737.412, 30.675],
-  ["M9", 737.412, 36.675],
-  ["M9", 53.412, 72.675],
-  ["M9", 53.412, 78.675],
-  ["M9", 53.412, 84.675],
+  ["M9", 736.812, 24.675],
+  ["M9", 736.812, 30.675],
+  ["M9", 736.812, 36.675],
+  ["M9", 54.012, 72.675],
+  ["M9", 54.012, 78.675],
+  ["M9", 54.012, 84.675],
   ["M9", 59.412, 72.675],
   ["M9", 59.412, 78.675],
   ["M9", 59.412, 84.675],
-  ["M9", 65.412, 72.675],
-  ["M9", 65.412, 78.675],
-  ["M9", 65.412, 84.675],
-  ["M9", 149.412, 72.675],
-  ["M9", 149.412, 78.675],
-  ["M9", 149.412, 84.675],
+  ["M9", 64.812, 72.675],
+  ["M9", 64.812, 78.675],
+  ["M9", 64.812, 84.675],
+  ["M9", 150.012, 72.675],
+  ["M9", 150.012, 78.675],
+  ["M9", 150.012, 84.675],
   ["M9", 155.412, 72.675],
   ["M9", 155.412, 78.675],
   ["M9", 155.412, 84.675],
-  ["M9", 161.412, 72.675],
-  ["M9", 161.412, 78.675],
-  ["M9", 161.412, 84.675],
-  ["M9", 245.412, 72.675],
-  ["M9", 245.412, 78.675],
-  ["M9", 245.412, 84.675],
+  ["M9", 160.812, 72.675],
+  ["M9", 160.812, 78.675],
+  ["M9", 160.812, 84.675],
+  ["M9", 246.012, 72.675],
+  ["M9", 246.012, 78.675],
+  ["M9", 246.012, 84.675],
   ["M9", 251.412, 72.675],
   ["M9", 251.412, 78.675],
   ["M9", 251.412, 84.675],
-  ["M9", 257.412, 72.675],
-  ["M9", 257.412, 78.675],
-  ["M9", 257.412, 84.675],
-  ["M9", 341.412, 72.675],
-  ["M9", 341.412, 78.675],
-  ["M9", 341.412, 84.675],
+  ["M9", 256.812, 72.675],
+  ["M9", 256.812, 78.675],
+  ["M9", 256.812, 84.675],
+  ["M9", 342.012, 72.675],
+  ["M9", 342.012, 78.675],
+  ["M9", 342.012, 84.675],
   ["M9", 347.412, 72.675],
   ["M9", 347.412, 78.675],
   ["M9", 347.412, 84.675],
-  ["M9", 353.412, 72.675],
-  ["M9", 353.412, 78.675],
-  ["M9", 353.412, 84.675],
-  ["M9", 437.412, 72.675],
-  ["M9", 437.412, 78.675],
-  ["M9", 437.412, 84.675],
+  ["M9", 352.812, 72.675],
+  ["M9", 352.812, 78.675],
+  ["M9", 352.812, 84.675],
+  ["M9", 438.012, 72.675],
+  ["M9", 438.012, 78.675],
+  ["M9", 438.012, 84.675],
   ["M9", 443.412, 72.675],
   ["M9", 443.412, 78.675],
   ["M9", 443.412, 84.675],
-  ["M9", 449.412, 72.675],
-  ["M9", 449.412, 78.675],
-  ["M9", 449.412, 84.675],
-  ["M9", 533.412, 72.675],
-  ["M9", 533.412, 78.675],
-  ["M9", 533.412, 84.675],
+  ["M9", 448.812, 72.675],
+  ["M9", 448.812, 78.675],
+  ["M9", 448.812, 84.675],
+  ["M9", 534.012, 72.675],
+  ["M9", 534.012, 78.675],
+  ["M9", 534.012, 84.675],
   ["M9", 539.412, 72.675],
   ["M9", 539.412, 78.675],
   ["M9", 539.412, 84.675],
-  ["M9", 545.412, 72.675],
-  ["M9", 545.412, 78.675],
-  ["M9", 545.412, 84.675],
-  ["M9", 629.412, 72.675],
-  ["M9", 629.412, 78.675],
-  ["M9", 629.412, 84.675],
+  ["M9", 544.812, 72.675],
+  ["M9", 544.812, 78.675],
+  ["M9", 544.812, 84.675],
+  ["M9", 630.012, 72.675],
+  ["M9", 630.012, 78.675],
+  ["M9", 630.012, 84.675],
   ["M9", 635.412, 72.675],
   ["M9", 635.412, 78.675],
   ["M9", 635.412, 84.675],
-  ["M9", 641.412, 72.675],
-  ["M9", 641.412, 78.675],
-  ["M9", 641.412, 84.675],
-  ["M9", 725.412, 72.675],
-  ["M9", 725.412, 78.675],
-  ["M9", 725.412, 84.675],
+  ["M9", 640.812, 72.675],
+  ["M9", 640.812, 78.675],
+  ["M9", 640.812, 84.675],
+  ["M9", 726.012, 72.675],
+  ["M9", 726.012, 78.675],
+  ["M9", 726.012, 84.675],
   ["M9", 731.412, 72.675],
   ["M9", 731.412, 78.675],
   ["M9", 731.412, 84.675],
-  ["M9", 737.412, 72.675],
-  ["M9", 737.412, 78.675],
-  ["M9", 737.412, 84.675]
+  ["M9", 736.812, 72.675],
+  ["M9", 736.812, 78.675],
+  ["M9", 736.812, 84.675]
 ]
 
 # The hardened tile, by the views that the tile flow writes from its routed database

@@ -22,18 +22,23 @@ add_pdn_stripe -grid strip -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -off
 # Run M7 over the top's own area
 add_pdn_stripe -grid strip -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
 
-# Lay an M9 strap as wide as a pad down every bump column, with the column's net
-set columns {}
-foreach bump $bumps {
-  lassign $bump net x y
-  dict set columns $x $net
-}
-set first_x [lindex [lsort -real [dict keys $columns]] 0]
-set first_net [dict get $columns $first_x]
+# Lay three M9 straps of a pad's net under every pad, 1.6 um wide at a 5.4 um pitch, so that they
+# span 12.4 um of the 16 um pad. M9 takes no wire wider than 2 um (M9.W.5): the single strap as wide as
+# a pad broke it 14 times in run top-route-2. pdngen's offset places a strap's centre line.
 set pitch $::strip_bump_pitch
-add_pdn_stripe -grid strip -layer M9 -width $pad -spacing [expr {$pitch - $pad}] \
-  -pitch [expr {2 * $pitch}] -offset [expr {$first_x - $pad / 2}] \
-  -starts_with [expr {$first_net eq "VDD" ? "POWER" : "GROUND"}]
+foreach net {VDD VSS} {
+  set first_x {}
+  foreach bump $bumps {
+    lassign $bump bump_net x y
+    if {$bump_net eq $net && ($first_x eq {} || $x < $first_x)} {
+      set first_x $x
+    }
+  }
+  foreach strap_x [strip_pad_straps $first_x] {
+    add_pdn_stripe -grid strip -layer M9 -width $::strip_m9_strap_width -spacing 1.0 \
+      -pitch [expr {2 * $pitch}] -offset [format %.3f $strap_x] -nets $net
+  }
+}
 
 # Cover the strip with M8 straps of alternating nets, 1.6 um wide, since the layer allows no strap
 # as wide as a pad (2 um at most). Every pad then has straps of its own net under its whole width.
@@ -74,20 +79,15 @@ add_pdn_connect -grid ram_power -layers {M5 M6}
 add_pdn_connect -grid ram_power -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid ram_power -layers {M7 M8}
 
-# Write the bumps as sign-off's IR sources, nine points spread over each pad
+# Write the bumps as sign-off's IR sources: on each of a pad's straps, three points along the pad
 set bump_file [open $::env(WORK_HOME)/lbist_top_bumps.toml w]
 puts $bump_file "# Bump sources of the strip top, written by flow/scripts/top_pdn.tcl"
 puts $bump_file "\[power\]"
 foreach net {VDD VSS} {
   set points {}
-  foreach bump $bumps {
-    lassign $bump bump_net x y
-    if {$bump_net ne $net} continue
-    foreach dx {-6 0 6} {
-      foreach dy {-6 0 6} {
-        lappend points [format {["M9", %.3f, %.3f]} [expr {$x + $dx}] [expr {$y + $dy}]]
-      }
-    }
+  foreach point [strip_bump_points $bumps $net] {
+    lassign $point x y
+    lappend points [format {["M9", %.3f, %.3f]} $x $y]
   }
   puts $bump_file "sources.$net = \[\n  [join $points ",\n  "]\n\]"
 }

@@ -135,3 +135,34 @@ proc strip_bumps {geometry} {
   }
   return $bumps
 }
+
+# M9 straps under each pad: three, 1.6 um wide at a 5.4 um pitch around the pad's centre line.
+# pdngen laid only every other strap of five at pitches of 2.6 to 3.6 um.
+set ::strip_m9_strap_width 1.6
+set ::strip_m9_strap_pitch 5.4
+set ::strip_m9_straps 3
+
+proc strip_pad_straps {x} {
+  set straps {}
+  set half [expr {($::strip_m9_straps - 1) / 2.0}]
+  for {set k 0} {$k < $::strip_m9_straps} {incr k} {
+    lappend straps [expr {$x + ($k - $half) * $::strip_m9_strap_pitch}]
+  }
+  return $straps
+}
+
+# The IR sources of one net: on the centre line of each of a pad's straps, at the pad's centre and
+# 6 um above and below it
+proc strip_bump_points {bumps net} {
+  set points {}
+  foreach bump $bumps {
+    lassign $bump bump_net x y
+    if {$bump_net ne $net} continue
+    foreach strap_x [strip_pad_straps $x] {
+      foreach dy {-6 0 6} {
+        lappend points [list [format %.3f $strap_x] [format %.3f [expr {$y + $dy}]]]
+      }
+    }
+  }
+  return $points
+}

@@ -45,6 +45,7 @@ export FOOTPRINT_TCL = flow/scripts/top_floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.5
 export MACRO_ROWS_HALO_Y = 1.5
 export PDN_TCL = flow/scripts/top_pdn.tcl
+export POST_PDN_TCL = flow/scripts/top_pdn_check.tcl
 
 # Scan: flops swapped in the floorplan, segments stitched after global placement
 export SCAN_FLOP_MAP = DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R \
@@ -63,7 +64,7 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = flow/scripts/top_global_place.tcl
-export PRE_RESIZE_TCL = flow/scripts/scan_enable.tcl
+export PRE_RESIZE_TCL = flow/scripts/top_resize.tcl
 export SKIP_REPORT_METRICS = 1
 
 # Tile power for the placed IR run: the placed tile at the typical corner with inputs toggling at 0.3 (estimate)
