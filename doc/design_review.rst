@@ -133,10 +133,11 @@ yet.
        that drops 1.3% at 1.6 W/mm², so the top alone drops about 2.4%
        (estimate) and the sum exceeds the limit.
      - high
-     - The split is 0.4% in the tile and 2.0% at the top, with M8 and M9
-       straps as wide as the bump pads on every bump, denser M7 over the SRAM
-       row and IR run on the placed top before routing.
-     - runs/top_place.rst (IR of the placed top, still above 2.0%), then the sign-off IR check at both levels (the tile's is open)
+     - The split is 0.4% in the tile and 2.0% at the top, with M8 straps over
+       the whole strip and three M9 straps under every bump pad (M9 takes no
+       wire wider than 2 um), denser M7 over the SRAM row and IR run on the
+       placed top before routing.
+     - runs/top_place.rst (IR of the placed top), tile-route-2 (tile 0.37%), runs/top_route_3.rst (top 1.81% VDD, 1.87% VSS in sign-off)
    * - R13
      - No lockup latch where a top segment enters a tile
      - Chain k leaves its top segment into tile 0 with no latch at the
@@ -233,4 +234,4 @@ on the plan as it stood. The plan was fixed again as below.
      - medium
      - A capture mode (``test_mode`` 1, ``scan_en`` 0, 5 ns, the three trees
        synchronous) is timed for setup and hold.
-     - the capture mode in the top's sign-off configuration, whose early check passes; its timing on a routed top is not yet run
+     - the capture mode in the top's sign-off configuration; the flow repairs its hold at global route with ``scan_en`` free (runs/top_route_3.rst: register paths met, 68 to 72 AHB-Lite input ports still miss)

@@ -123,6 +123,8 @@ trees selects ``core_clk`` while ``test_mode`` is 1. In shift and capture the
 three trees are therefore synchronous. The capture mode is timed for setup and
 hold because the paths from ``hclk`` and ``tck`` registers into core registers
 become same-edge paths in scan capture, and no other mode times them. The
+top flow repairs their hold at global route in a session of its own, with the
+capture constraints and ``scan_en`` free, so that shift paths count too. The
 tile sees only ``core_clk`` and is timed in the ``lbist`` and ``shift``
 modes only.
 
@@ -421,10 +423,15 @@ levels add, the limit is split between them.
    * - top
      - M1 to M7
      - M7 straps down to the tiles and the centre block, denser over the SRAM
-       row, and M8 and M9 straps as wide as the bump pads on every bump
+       row; 1.6 um M8 straps of alternating nets at a 5.2 um pitch over the
+       whole strip; three 1.6 um M9 straps at a 5.4 um pitch under every bump
+       pad, of the pad's net
      - 2.0%
 
-M8 and M9 carry power only. The IR sources are spread across each bump pad.
+M8 and M9 carry power only; the deck allows no M8 or M9 wire wider than
+2 um, so no strap is as wide as a pad. The IR sources lie on the M9 straps'
+centre lines, three along each strap of every pad, and the flow stops after
+the grid is built if any of them lies off a strap of its net.
 A stock-width grid at this bump pitch and power density would drop several
 percent, so IR is run on the placed top before routing. SLVT cells are at
 most 32% of the cells at each level, and flops and clock buffers are RVT.

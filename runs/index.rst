@@ -103,3 +103,14 @@ Runs
      - 0 router markers; 14 M9.W.5 in the deck
      - 4,257.1 (top's own cells)
      - top_route_2.rst
+   * - top-route-3
+     - top
+     - 7f6314a
+     - routed, GDS, full sign-off run (not signed off)
+     - -34.6
+     - -714.2
+     - +12.5 (FF -2.0; sign-off FF -2.4)
+     - 0
+     - 0 router markers; deck clean
+     - 4,230.2 (top's own cells)
+     - top_route_3.rst

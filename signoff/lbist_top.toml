@@ -1,6 +1,9 @@
 # LBIST strip top: sign-off configuration
 include = "signoff/lbist_top.limits.toml"
 design = "designs/lbist_top.json"
+# The timing audits read 13,446 ports, one query each, in every mode: on the routed top they ran
+# over the 60 minutes that the default patience of 3 allows (run top-route-3).
+patience = 6
 
 # Tile views: the routed tile's by default. The early check in CI reads the placed tile's abstract
 # with -D tile_views=build/tile/results/asap7/lbist_tile/base.

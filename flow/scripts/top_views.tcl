@@ -20,6 +20,8 @@ rename set_driving_cell {}
 rename project_set_driving_cell set_driving_cell
 
 puts [format "top views: %s, setup %.1f ps, hold %.1f ps" $corner [worst_slack -max] [worst_slack -min]]
+# Name the worst hold endpoints: without driving cells the input ports switch with ideal edges
+report_checks -path_delay min -group_path_count 5 -format end
 set views_dir $::env(TOP_VIEWS_DIR)
 file mkdir $views_dir
 write_timing_model -library_name lbist_top_$corner -cell_name lbist_top \
