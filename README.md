@@ -14,21 +14,21 @@ The routed tile at `COMPACT_WIDTH` = 160 (run tile-route-2): the monitor
 keep-out is the square at the south-west corner, the cluster edge is at the
 bottom, and M5 and M6 straps cross the rows.
 
-![routed top](runs/images/top_routed.png)
+![routed top](runs/images/top_route_3.png)
 
-The routed strip top (run top-route-2): eight tiles in two mirrored rows, the
+The routed strip top (run top-route-3): eight tiles in two mirrored rows, the
 spine channel between them with the top's stage registers and the tiles'
 clock chains, and the centre block with the six SRAMs and the scheduler.
 
 The block is **not signed off**. The tile is routed to GDS and `signoff run
 signoff/lbist_tile.toml` gives SIGNOFF PASS (runs tile-route-2 and
 top-route-2). The top is routed to GDS with no router markers (run
-top-route-2), and `signoff run signoff/lbist_top.toml` has run on it. It
-fails on timing, slew, the M9 straps, two equivalence points and its
-mutation bar, as listed below and in `signoff/pending`. Its sdc, constrained
-and exceptions audits had not finished after 70 minutes and were stopped,
-so the clocks, levels, goals and faults checks have no verdict on the routed
-top yet; the same audits pass on the synthesized top in CI.
+top-route-3), and `signoff run signoff/lbist_top.toml` has run on it in full:
+20 checks pass, among them drc, ir, lvs, gatesim and crossings. It misses on
+timing (setup -34.6 ps at SS, hold -2.4 ps at FF, and port paths in the
+shift and capture modes), slew, clock slew at the SRAM read registers, the
+port buffers of the cluster ports, five scan-input crossings, two equivalence
+points and its mutation bar, as listed below and in `signoff/pending`.
 
 The RTL is frozen at commit d83962d. A later RTL change needs a reason from
 a report, a review or a failing test, recorded in `runs/`.
