@@ -51,3 +51,9 @@ max = 1
 [[goal]]
 figure = "bench_other_idle_cycles"
 max = 0
+
+# Outline at RTL freeze: 3:1 at 52% utilization of the frozen scan netlist (143.64 x 48.06 um, 6,903 um2), within 1%
+[[goal]]
+figure = "die_area_um2"
+min = 6835
+max = 6973
