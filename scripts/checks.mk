@@ -46,11 +46,13 @@ define checks_expect_fail
 endef
 
 .PHONY: layout-checks layout-checks-fault check-slvt check-utilization check-channels check-clocks \
-	check-slvt-fault check-utilization-fault check-channels-fault check-clocks-fault
+	check-cluster-ports check-slvt-fault check-utilization-fault check-channels-fault check-clocks-fault \
+	check-cluster-ports-fault
 
-layout-checks: check-slvt check-utilization check-channels check-clocks
+layout-checks: check-slvt check-utilization check-channels check-clocks check-cluster-ports
 
-layout-checks-fault: check-slvt-fault check-utilization-fault check-channels-fault check-clocks-fault
+layout-checks-fault: check-slvt-fault check-utilization-fault check-channels-fault check-clocks-fault \
+	check-cluster-ports-fault
 
 # SLVT share of logic cells at each level
 check-slvt:
@@ -93,6 +95,26 @@ check-channels-fault:
 	  $(CHECKS_OPENROAD) tests/cases/channel_fault.tcl $(call checks_show,channel_fault_make)
 	$(call checks_expect_fail,channel_fault,CHECK_DATABASE=$(CHECKS_DIR)/top_channel_fault.odb \
 	  $(CHECKS_OPENROAD) scripts/check_channels.tcl,^FAIL: channel u_tile0 to u_tile1)
+
+# Cluster ports wired straight to their own tile's pins, which carry the tile's boundary buffers
+check-cluster-ports:
+	@mkdir -p $(CHECKS_DIR)
+	CHECK_DATABASE=$(TOP_FINAL_ODB) $(CHECKS_OPENROAD) scripts/check_cluster_ports.tcl $(call checks_show,cluster_ports)
+
+# The damaged copy has a buffer on one port net, two ports swapped between tiles and one port left open
+check-cluster-ports-fault:
+	@mkdir -p $(CHECKS_DIR)
+	FAULT_IN=$(TOP_FINAL_ODB) FAULT_OUT=$(CHECKS_DIR)/top_cluster_port_fault.odb \
+	  $(CHECKS_OPENROAD) tests/cases/cluster_port_fault.tcl $(call checks_show,cluster_port_fault_make)
+	$(call checks_expect_fail,cluster_port_fault,CHECK_DATABASE=$(CHECKS_DIR)/top_cluster_port_fault.odb \
+	  $(CHECKS_OPENROAD) scripts/check_cluster_ports.tcl,^FAIL: 4 of 13320 cluster ports miswired: 1 unconnected. 2 on a wrong pin. 1 sharing)
+	for line in '^FAIL: net cluster2_cp_out\[10\] of port cluster2_cp_out\[10\] holds fault_buffer/A, u_tile2/cp_out\[10\]$$' \
+	  '^FAIL: port cluster1_obs_in\[3\] reaches u_tile6/obs_in\[3\], not u_tile1/obs_in\[3\]$$' \
+	  '^FAIL: port cluster6_obs_in\[3\] reaches u_tile1/obs_in\[3\], not u_tile6/obs_in\[3\]$$' \
+	  '^FAIL: port cluster5_chan_se is not connected to its tile$$'; do
+	  grep -qE "$$line" $(CHECKS_DIR)/cluster_port_fault.log || { echo "cluster_port_fault: no line $$line"; exit 1; }
+	done
+	echo "cluster_port_fault: the buffer, both swapped ports and the open port are each reported"
 
 # Clock insertion and skew, one corner per session: the tile first, whose report the top reads
 check-clocks:
