@@ -86,6 +86,8 @@ module lbist_top_tb;
   logic        tdo;
   logic        tdo_en;
   logic [15:0] scan_out;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
 
   logic [OBS_BITS-1:0] obs [TILES];
   logic [CP_BITS-1:0]  cp [TILES];
@@ -155,8 +157,8 @@ module lbist_top_tb;
     .cluster7_chan_se  (se[7]),
     .scan_in           (16'h0000),
     .scan_out          (scan_out),
-    .scan_en           (1'b0),
-    .test_mode         (1'b0)
+    .scan_en           (scan_en),
+    .test_mode         (test_mode)
   );
 
   lbist_top_ahb ahb (
@@ -800,9 +802,54 @@ module lbist_top_tb;
     expect_equal($sformatf("%s: IDCODE", label), captured[31:0], IDCODE_VALUE);
   endtask
 
+  // Scan enable in functional runs
+  // Every run of this bench is a functional run (lbist, mbist or tap mode). The setup false path through
+  // the tiles' scan inputs in those modes holds only while scan_en is 0. Check it on every core edge and
+  // on every change, from the core reset's release to the end of the run.
+  string test_name = "";
+  logic  scan_check_on = 1'b0;
+  int    scan_low_cycles = 0;
+  int    scan_high_cycles = 0;
+
+  always @(posedge core_clk) begin
+    if (scan_check_on) begin
+      assert (scan_en === 1'b0 && test_mode === 1'b0) begin
+        scan_low_cycles++;
+      end else begin
+        scan_high_cycles++;
+        fail($sformatf("scan_en %0b, test_mode %0b in functional run %s", scan_en, test_mode, test_name));
+      end
+    end
+  end
+
+  always @(scan_en or test_mode) begin
+    if (scan_check_on) begin
+      assert (scan_en === 1'b0 && test_mode === 1'b0)
+      else fail($sformatf("scan_en changed to %0b, test_mode %0b, between core edges", scan_en, test_mode));
+    end
+  end
+
+  // Pulse scan_en for one core cycle at +scan_en_pulse_ns, a bad input for the check above
+  initial begin
+    real pulse_ns;
+    if ($value$plusargs("scan_en_pulse_ns=%f", pulse_ns)) begin
+      #(pulse_ns);
+      @(negedge core_clk);
+      scan_en = 1'b1;
+      @(negedge core_clk);
+      scan_en = 1'b0;
+    end
+  end
+
   // Resets and run control
 
   task automatic finish_run();
+    if (scan_check_on && scan_high_cycles == 0) begin
+      note($sformatf("scan_en and test_mode held at 0 for %0d core cycles from the core reset's release", scan_low_cycles));
+    end else if (scan_check_on) begin
+      note($sformatf("scan_en or test_mode high in %0d of %0d core cycles from the core reset's release", scan_high_cycles,
+                     scan_low_cycles + scan_high_cycles));
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -840,6 +887,7 @@ module lbist_top_tb;
     #20;
     $asserton;
     core_rst_n = 1'b1;
+    scan_check_on = 1'b1;
     tap.release_trst();
     tap.leave_reset();
     tap_instruction = IR_IDCODE;
@@ -1851,7 +1899,6 @@ module lbist_top_tb;
     reg_check(map_address(1, 220, 3), 32'h0000_9999);
   endtask
 
-  string test_name = "";
   real   watchdog_ns = 0.0;
 
   // Allow about twice each run's own length
