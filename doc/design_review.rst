@@ -235,3 +235,125 @@ on the plan as it stood. The plan was fixed again as below.
      - A capture mode (``test_mode`` 1, ``scan_en`` 0, 5 ns, the three trees
        synchronous) is timed for setup and hold.
      - the capture mode in the top's sign-off configuration; the flow repairs its hold at global route with ``scan_en`` free (runs/top_route_3.rst: register paths met, 68 to 72 AHB-Lite input ports still miss)
+
+
+Clock structure review
+----------------------
+
+The tile clock branches of *Specification*, section Tile clock branches, were
+reviewed before they were built, with only the requirements and the
+specification's clocking sections to hand. The review worked the cluster
+ports, the spine ports and the test clock muxes through the structure at SS
+and FF in every mode. Its twelve findings are below. A finding whose fix is
+not yet built says so in its last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 15 30 7 25 18
+
+   * - id
+     - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Port budgets get no reconvergence credit
+     - The cluster ports count from a reference register, so sign-off
+       derates both clock paths over their whole 575 ps at SS. A
+       flop-driven cluster output that needs 18.3 ps of hold in the tile's
+       own run needs 47.7 ps at the top at FF, and about 67 ps at SS.
+     - high
+     - Tighten the tile's own cluster-port budgets by that gap plus the
+       measured offset between the levels, so that the tile repairs these
+       paths inside itself. Not built yet: it needs a new tile run.
+     - pending (tile constraints and a new tile run)
+   * - C2
+     - A gated net could be chosen as a tap
+     - A tile hung behind a clock gate loses its clock whenever the gate's
+       enable is low, and timing shows nothing.
+     - high
+     - Only nets that reach the root through buffers alone are candidates.
+     - the tree step's candidate count (runs/top_route_5.rst)
+   * - C3
+     - The FF offset estimate uses the whole tree's ratio for its upper part
+     - The lower levels of the register tree scale by 0.52 to 0.53, so the
+       part above a tap scales by 0.565 to 0.572, and the end columns carry
+       long stages at 0.61 to 0.68. The estimate moves from -8.5 ps to
+       between -4 and +6 ps.
+     - medium
+     - Accept the branches on the offsets measured at both corners, first
+       in the tree step and then in the flat timing of the routed strip.
+     - the tree step's per-tile offsets at SS and FF, and flat timing
+   * - C4
+     - No fallback when no nearby net is early enough
+     - Near the strip's ends the register tree arrives about 200 ps after
+       the pin target, so no net within 60 um qualifies.
+     - medium
+     - The branch starts further up the tree, or at the root, and reaches
+       the column in stages of the shortest span (60, 75, 90 or 115 um)
+       that arrives in time. The step stops if none does.
+     - the tree step's per-column lines (runs/top_route_5.rst)
+   * - C5
+     - The 1 ps per um rule was ambiguous
+     - Taken as a delay it over-predicts wire delay five times, and a
+       column would land about 48 ps early.
+     - medium
+     - Distance only decides how many stages a branch needs. The delay
+       cells are sized on the timed arrival after the branch is placed.
+     - the tree step's predicted and measured pin arrivals
+   * - C6
+     - Spine hold depends on the tap lying above the tile's own broadcast
+       registers
+     - With only the root in common, the hold need at SS rises from 30.4 to
+       63.4 ps.
+     - medium
+     - The latest net that still reaches the column in time is taken, which
+       near a column lies on the path to that column's broadcast registers.
+       Not enforced as a rule.
+     - flat timing hold into the tiles' spine inputs
+   * - C7
+     - Tile insertion is taken from the views
+     - A view written with a driving cell carries about 25 ps that the layout
+       lacks.
+     - medium
+     - The tile's views are written from the routed tile, one corner per
+       session, from constraints without ``set_driving_cell``.
+     - ``make tile-views``; flat timing against the top on the views
+   * - C8
+     - The test clock mux taps match the core mean at SS only
+     - At FF the ``hclk`` and ``tck`` registers come 12 to 17 ps early, and
+       capture hold needs 52.7 ps at FF.
+     - medium
+     - Not changed yet. Tapping the register tree near each mux by the tile
+       branch rule would share most of the path.
+     - sign-off capture and shift hold at FF
+   * - C9
+     - Clock gates could go untimed in the capture repair session
+     - An ICG whose test enable is held at 1 passes no rising edge in the
+       timer.
+     - medium
+     - The clock gates' test enable is ``scan_en``, which the repair session
+       leaves free.
+     - sign-off capture hold
+   * - C10
+     - Offsets were measured once, at the tree step
+     - A rebuilt tree or an ECO moves a tap net, and nothing measures again.
+     - medium
+     - The tile pins stay off the tree builder and the branches are rebuilt
+       on every tree run. The flat timing measures the routed strip.
+     - flat timing on every routed run
+   * - C11
+     - A branch loads a built net after the mean is measured
+     - About 12 fF on a tree net moves the registers under it by 5 to
+       10 ps at SS.
+     - low
+     - The mean is measured again after the branches and after repair.
+     - the tree step's balance lines
+   * - C12
+     - No limit on the offset between the levels
+     - A tile register 25 ps from the tile's mean plus a 6 ps offset lies
+       outside 30 ps of the top's mean.
+     - low
+     - Not set yet. It goes with the tile budgets of C1.
+     - pending

@@ -2,7 +2,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 
-TOP_WORK = build/top
+TOP_WORK ?= build/top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/lbist_top/base
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/lbist_top/base
 TOP_STAMPS = $(TOP_WORK)/stamps
