@@ -168,4 +168,5 @@ handoff: tile-views top-views
 	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF_DIR)/top/lbist_top.spef
 	cp $(TOP_VIEWS_DIR)/lbist_top.lef $(TOP_VIEWS_DIR)/lbist_top_{slow,fast}.lib $(HANDOFF_DIR)/top/
 	cp constraints/lbist_top_*.sdc build/top/scan/lbist_top_chains.txt $(HANDOFF_DIR)/top/
+	$(MAKE) --no-print-directory scan-defs SCAN_DEFS_DIR=$(HANDOFF_DIR)
 	ls -l $(HANDOFF_DIR)/tile $(HANDOFF_DIR)/top
