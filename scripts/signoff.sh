@@ -38,6 +38,7 @@ step layout-checks make layout-checks
 step flat-timing make flat-timing
 step scan-sim-tile make scan-sim-tile
 step scan-sim-top make scan-sim-top
+step scan-defs make scan-defs
 step handoff-sim make handoff-sim
 step xcheck make xcheck
 
