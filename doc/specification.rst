@@ -37,23 +37,30 @@ Levels and names
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 16 30 44
+   :widths: 10 16 24 50
 
    * - level
      - module
      - instances
-     - planned size (estimate)
+     - size at W = 160
    * - tile
      - ``lbist_tile``
      - ``u_tile0`` to ``u_tile7``
-     - 24,000 instances each
+     - 18,174 cells after synthesis, 24,578 placed instances each (run
+       tile-route-2)
    * - top
      - ``lbist_top``
      - one
-     - 14,000 instances plus six SRAMs
+     - 22,620 cells after synthesis, 27,474 placed instances plus six SRAMs
+       (run top-route-4)
 
-Tile N serves cluster N. The whole strip is planned at about 206,000 placed
-instances.
+Tile N serves cluster N. The sizes are those of the routed databases, with
+the clock tree, hold and repair cells and without taps, fill and the macros
+themselves. The first plan put the tile at 24,000 instances and the top at
+14,000, about 206,000 for the strip. The strip now places 8 x 24,578 +
+27,474 = 224,098 instances, 18,098 (8.8%) above that plan, and section
+Sizes measured gives the split. No logic was added to reach a size and none
+was removed to stay within one.
 
 The package ``lbist_pkg`` holds every size. The parameter that moves the
 design most is ``COMPACT_WIDTH`` (W), the compacted width of one phase slice.
@@ -316,7 +323,8 @@ the project's own and is split evenly between the two sides.
 The scheduler refuses a session with more groups than the map SRAMs hold or
 with a group shorter than ``GROUP_MIN_CYCLES``. A ``START`` write sets
 ``BUSY`` and clears ``DONE`` in the ``hclk`` copy of the status at once. A
-poll then never returns the previous session's result.
+poll then never returns the previous session's result, provided that no
+session or memory BIST was running, since such a ``START`` is ignored.
 
 
 Memories
@@ -467,7 +475,14 @@ short edges and the strip's ends, and stays out of the spine channel.
 
 A lockup latch (DLLx1) ends every tile chain and every top segment that
 enters a tile, and stands at every clock-domain change inside a top segment.
-The chain definitions are a hand-off view.
+The top's repair may size a lockup latch up (six DLLx2 in run top-route-4).
+Three registers of the TAP are not swapped and stay off the chains: the
+falling-edge ``tdo`` and ``tdo_en`` registers, whose scan twin has only a QN
+output, and the asynchronous flag set by ``trst_n``, which has none.
+
+The chain definitions are a hand-off view. ``make scan-defs`` traces them
+from the routed databases of both levels, and *Integration notes*, section
+Scan, gives their lengths and lockup latches.
 
 
 Sizes and margins
@@ -546,6 +561,82 @@ IR drop
 Scan chains
    A tile chain holds about 5,876 / 16 = 367 flops, and the 2% balance allows
    about 7 flops of difference.
+
+
+Sizes measured
+--------------
+
+The tile synthesizes to 18,174 cells at W = 160, 6,027 of them flops (run
+tile-w160). After the clock tree, hold repair and routing (run
+tile-route-2) it places 24,578 instances, 2.4% above the planned 24,000.
+Only 17,446 of them are the tile's own logic. The flow adds 3,618 hold cells,
+1,457 clock tree cells (553 of them dummy loads), 1,773 port buffers and
+284 repair buffers, scan buffers and lockup latches. Without those cells
+the tile would be 27% below the plan.
+
+The top is the level that grew. It synthesizes to 22,620 cells and places
+27,474 instances in run top-route-4, against 14,000 planned. The
+scheduler alone places 11,148, 80% of the planned figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - part of ``lbist_top``
+     - cells after synthesis
+     - placed instances
+     - flops
+   * - ``lbist_sched`` (session table, register file, streaming, compare)
+     - 11,623
+     - 11,148
+     - 2,575
+   * - ``lbist_bcast``
+     - 2,202
+     - 2,280
+     - 1,091
+   * - six SRAM wrappers
+     - 4,394
+     - 4,878
+     -
+   * - ``lbist_mbist``
+     - 1,565
+     - 1,313
+     -
+   * - ``lbist_ahb`` with its crossing and status copy
+     - 1,430
+     - 1,360
+     -
+   * - ``lbist_tap`` with its crossing and status copy
+     - 1,384
+     - 1,313
+     -
+   * - reset synchronizers, test clock muxes, top level
+     - 22
+     - 15
+     -
+   * - cells added by the flow: clock tree with the tile clock chains
+       (1,370, 482 of them dummy loads), hold cells (2,453), repair and port
+       buffers (1,317), scan lockup latches and buffer (27)
+     -
+     - 5,167
+     -
+   * - total
+     - 22,620
+     - 27,474
+     -
+
+Most of the scheduler is the session table. Its 85 entries of 18 bits are
+held in 1,530 flops, each entry behind its own clock gate, and are read
+through six banks of sixteen for the START check and the prefetch of the
+next group. The golden entry latched for the peak case adds W = 160 flops,
+and the register bus's access, staging and SRAM row registers about 300
+more, so these account for about 2,000 of the scheduler's 2,575 flops. The
+SRAM wrappers, with the memory BIST mux, registered inputs and registered
+read data on every macro, place another 4,878 instances, and the flow adds
+5,167 cells at the top.
+
+Figures come from the synthesis statistics of each level
+(``synth_stat.txt``) and from counts by hierarchy in the routed databases.
 
 
 Verification
@@ -652,6 +743,7 @@ four-state simulation checks that no control output is unknown after reset.
 Planned figures
 ---------------
 
-Every instance count, area, outline, wire count, duration and power figure on
-this page is a planning estimate. Measured figures are kept in the run
-records, and none is quoted here yet.
+The sizes in Levels and names and in Sizes measured are measured, in the
+runs named there. Every other instance count, area, outline, wire count,
+duration and power figure on this page is a planning estimate, and the
+measured figures for them are kept in the run records.
