@@ -453,8 +453,9 @@ failed in any tile, 127 if none), 23 ``MAP_ERROR`` (a tile reported a status
 flag). A write to ``CTRL`` with ``START`` sets ``BUSY`` and clears ``DONE``,
 ``PASS``, ``REFUSED``, ``TILE_FAIL`` and ``MAP_ERROR`` (``FAIL_GROUP`` to 127)
 in the ``hclk`` copy in the same cycle, and the copy follows the core again
-only once the request has been taken, so a poll after ``START`` never returns
-the previous session's result.
+only once the request has been taken, so a poll after a ``START`` that
+starts a session never returns the previous session's result. For an ignored
+``START`` see Where requests meet.
 
 SRAM access
 ~~~~~~~~~~~
@@ -555,6 +556,10 @@ Run-Test/Idle before the next Capture-DR reads ``DONE`` as 1.
 Where requests meet
 -------------------
 
+The register bus in the core domain serves one access at a time, from
+AHB-Lite or from the TAP. Each port has at most one access outstanding, so
+the two can only meet there, at the SRAMs and in the session control.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
@@ -563,17 +568,73 @@ Where requests meet
      - outcome
    * - AHB and TAP access the same core register or SRAM word
      - Both are carried out, one at a time, in the order their requests reach
-       the core domain; in the same ``core_clk`` cycle the AHB access goes
-       first. A read returns the value after every earlier access.
-   * - A register or SRAM access while a session runs
-     - Registers are read normally; writes to ``GROUPS``, ``SHIFT_LEN``,
-       ``SEED`` and ``TABLE`` are ignored with OKAY; SRAM windows answer ERROR.
-   * - ``START`` or ``MBIST_START`` while a session or MBIST runs
-     - Ignored.
-   * - ``MBIST_START`` and ``START`` in one write
-     - ``START`` wins; ``MBIST_START`` is ignored unless ``WITH_MBIST`` is set.
+       the core domain. If both arrive in the same ``core_clk`` cycle, the AHB
+       access goes first. A read returns the value after every earlier
+       access.
+   * - AHB and TAP write rows of the SRAMs at the same time
+     - Both ports write the one staging register. A top-word write stores
+       whatever the staging register holds at that moment, so lower words
+       written by the other port in between end up in the row. The host must
+       keep the lower-word writes and the top-word write of one row on one
+       port, or order them itself.
+   * - A register access while a session runs
+     - Registers are read normally, and a ``TABLE`` read waits behind the
+       session's own table reads. Writes to ``GROUPS``, ``SHIFT_LEN``,
+       ``SEED`` and ``TABLE`` are ignored and answered OKAY. While memory BIST
+       alone runs, these writes are taken.
+   * - An SRAM window access while a session or memory BIST runs
+     - Answered ERROR and not carried out, from the cycle that memory BIST is
+       started until it is no longer busy, and for the whole session.
+       Nothing reaches the staging register.
+   * - ``START`` while a session or memory BIST runs
+     - Ignored and answered OKAY. ``REFUSED`` is not set. Over AHB-Lite the
+       ``hclk`` copy of ``STATUS`` shows ``BUSY`` set and ``DONE`` clear
+       until the second status copy after the write has completed, as for a
+       ``START`` that is taken, and then follows the core again. While memory BIST alone runs,
+       it then shows ``BUSY`` clear and the previous session's ``DONE`` and
+       ``PASS``. Check that ``BUSY`` and ``MBIST_BUSY`` are both clear before
+       you write ``START``.
+   * - ``MBIST_START`` while a session or memory BIST runs
+     - Ignored and answered OKAY.
+   * - ``START`` and ``MBIST_START`` in one write
+     - ``START`` is taken and bit 8 is ignored. Memory BIST runs only if
+       ``WITH_MBIST`` is also set, as the peak-power case.
+   * - ``START`` refused with ``WITH_MBIST`` or ``MBIST_START`` set
+     - Nothing starts. ``WITH_MBIST`` without ``START`` has no effect.
+   * - Memory BIST and a session on one SRAM
+     - Only in the peak-power case. The scheduler reads map 0 and golden
+       entry 0 first, and memory BIST owns all six macros from its start
+       until it is no longer busy. The session makes no SRAM access in that
+       time, since it holds a single group. Memory BIST can end before or
+       after the group.
+   * - ``REG_ACCESS`` Update-DR while the previous access is still in flight
+     - The new access is refused and not carried out, and ``DONE`` and
+       ``ERROR`` are both set at once. When the earlier access then
+       completes, its own result replaces them (``ERROR`` clear for a good
+       access), so the refusal is no longer visible. Keep to the four cycles
+       in Run-Test/Idle after each Update-DR, and no access is refused this
+       way.
+   * - TAP ``STATUS`` captured soon after a ``START``
+     - The TAP's copy of the status follows the core through its own
+       snapshot handshake and has no ``START`` override. It shows a change
+       of the core's status within two snapshots, about seven ``tck``
+       cycles, and a capture before that returns the previous values.
+   * - ``MBIST_LOG`` or ``STATUS`` read while memory BIST runs
+     - The logs are cleared when memory BIST starts and show the first
+       failure found so far in each macro. ``MBIST_FAIL`` is the OR of the
+       logs' ``FAIL`` bits and can rise before ``MBIST_DONE``.
    * - A tile command while a group runs
-     - Taken as listed above; ``CLEAR`` stops the group without a readout.
+     - Taken as listed in Tile commands. ``CLEAR`` stops the group without a
+       readout, and a readout already under way still goes out.
+   * - A map beat and a ``GROUP`` command at the tile's ports in one cycle
+     - The beat is part of the map that the command swaps in (section Map
+       beats).
+   * - Two map beats with one beat number before a swap
+     - The later beat overwrites the earlier one.
+   * - Two group ends in a tile closer than W/16 + 2 cycles
+     - The second readout restarts ``sig_data`` at its first beat, and the
+       beats left of the first readout are lost. The scheduler never sends
+       groups this short.
 
 Resets
 ------
