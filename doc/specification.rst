@@ -126,14 +126,17 @@ Clocks and modes
      - ``test_mode`` 1, ``scan_en`` 0
 
 A test clock mux (``lbist_clock_mux``) at the root of the ``hclk`` and ``tck``
-trees selects ``core_clk`` while ``test_mode`` is 1. In shift and capture the
-three trees are therefore synchronous. The capture mode is timed for setup and
-hold because the paths from ``hclk`` and ``tck`` registers into core registers
-become same-edge paths in scan capture, and no other mode times them. The
-top flow repairs their hold at global route in a session of its own, with the
-capture constraints and ``scan_en`` free, so that shift paths count too. The
-tile sees only ``core_clk`` and is timed in the ``lbist`` and ``shift``
-modes only.
+trees selects ``core_clk`` while ``test_mode`` is 1. Each mux is an RVT AO22x2
+cell with ``test_mode`` and its inverse (an RVT INVx1) on the second input of
+each AND pair, so either clock passes one non-inverting cell, and it need not
+be glitch-free because ``test_mode`` is held for the whole of a mode. In shift
+and capture the three trees are therefore synchronous. The capture mode is
+timed for setup and hold because the paths from ``hclk`` and ``tck`` registers
+into core registers become same-edge paths in scan capture, and no other mode
+times them. The top flow repairs their hold at global route in a session of
+its own, with the capture constraints and ``scan_en`` free, so that shift
+paths count too. The tile sees only ``core_clk`` and is timed in the ``lbist``
+and ``shift`` modes only.
 
 Timing is signed off with 27 ps setup and 8 ps hold uncertainty at SS, 0.63 V
 and 100 C with OCV, and hold is also met at FF.
