@@ -22,7 +22,10 @@ TILE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.l
 tile_run = $(TILE_ORFS) run RUN_SCRIPT=$(TILE_SCRIPTS)/$(1) RUN_LOG_NAME_STEM=$(2) $(if $(3),CORNERS=$(3))
 
 # Inputs of each stage
-TILE_SYNTH_INPUTS = rtl/pkg/lbist_pkg.sv $(sort $(wildcard rtl/tile/*.sv)) $(sort $(wildcard flow/cells/*.sv)) \
+# The tile has no test clock mux, so the mux's cell model is left out of its inputs. Synthesis reads
+# the model with the other cells and leaves the tile's netlist as it is without it.
+TILE_CELLS = $(filter-out flow/cells/lbist_clock_mux.sv,$(sort $(wildcard flow/cells/*.sv)))
+TILE_SYNTH_INPUTS = rtl/pkg/lbist_pkg.sv $(sort $(wildcard rtl/tile/*.sv)) $(TILE_CELLS) \
 	constraints/lbist_tile_lbist.sdc flow/tile/config.mk flow/tile/synth.mk
 TILE_FLOORPLAN_INPUTS = flow/tile/floorplan.mk flow/scripts/tile_floorplan.tcl flow/scripts/scan_swap.tcl \
 	flow/scripts/tile_pdn.tcl flow/scripts/tile_pins.tcl
