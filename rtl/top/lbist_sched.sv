@@ -229,6 +229,7 @@ module lbist_sched
   logic [SRAM_LATENCY:0]    gold_row0_pipe;
   logic [SRAM_LATENCY:0]    gold_row1_pipe;
   logic [SIG_BEATS-1:0][SIG_BEAT_BITS-1:0] golden_beats;
+  logic [3:0]                              golden_index;
   logic [SIG_BEAT_BITS-1:0]                golden_beat;
 
   // Readout compare
@@ -1009,7 +1010,23 @@ module lbist_sched
     end
   end
 
-  assign golden_beat = golden_beats[compare_beat[$clog2(SIG_BEATS)-1:0]];
+  // Load each golden beat one cycle ahead of its compare, to keep the beat multiplexer off the compare path.
+  // golden_index counts one beat ahead of compare_beat and rests at 0.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      golden_index <= 4'd0;
+    end else if (readout_armed && readout_timer == 5'd0) begin
+      golden_index <= 4'd1;
+    end else if (golden_index == 4'(SIG_BEATS - 1)) begin
+      golden_index <= 4'd0;
+    end else if (golden_index != 4'd0) begin
+      golden_index <= golden_index + 4'd1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    golden_beat <= golden_beats[golden_index[$clog2(SIG_BEATS)-1:0]];
+  end
 
   for (genvar tile = 0; tile < TILES; tile++) begin : g_compare
     assign beat_flag[tile] = sig_data[tile][STAT_CMD_ERROR:STAT_MAP_INCOMPLETE] != 3'h0;
