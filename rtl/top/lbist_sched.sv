@@ -177,7 +177,7 @@ module lbist_sched
   logic        check_stage2_valid;
   logic        check_stage2_zero;
   logic        check_stage2_big;
-  logic [2*MIN_BITS-1:0] check_product_low;
+  logic [2*MIN_BITS-HALF_BITS-1:0] check_product_low;
   logic [2*MIN_BITS-1:0] check_product_high;
   logic [8:0]  check_factor;
   logic [2*MIN_BITS-1:0] check_product;
@@ -601,16 +601,18 @@ module lbist_sched
     check_stage1_factor <= check_factor[MIN_BITS-1:0];
   end
 
-  // Multiply in two halves to keep each stage short
+  // Multiply in two halves to keep each stage short. The group length is compared in units of
+  // 2^HALF_BITS cycles, so the low half's bottom bits, which can never carry, are not kept; this
+  // is exact because GROUP_MIN_CYCLES is a power of two.
   always_ff @(posedge core_clk) begin
     check_stage2_zero <= check_stage1_zero;
     check_stage2_big <= check_stage1_big;
-    check_product_low <= (2*MIN_BITS)'(check_stage1_count) * (2*MIN_BITS)'(check_stage1_factor[HALF_BITS-1:0]);
+    check_product_low <= (2*MIN_BITS-HALF_BITS)'(((2*MIN_BITS)'(check_stage1_count) * (2*MIN_BITS)'(check_stage1_factor[HALF_BITS-1:0])) >> HALF_BITS);
     check_product_high <= (2*MIN_BITS)'(check_stage1_count) * (2*MIN_BITS)'(check_stage1_factor[MIN_BITS-1:HALF_BITS]);
   end
 
-  assign check_product = check_product_low + (check_product_high << HALF_BITS);
-  assign check_bad = check_stage2_zero || (!check_stage2_big && check_product < (2*MIN_BITS)'(GROUP_MIN_CYCLES));
+  assign check_product = (2*MIN_BITS)'(check_product_low) + check_product_high;
+  assign check_bad = check_stage2_zero || (!check_stage2_big && check_product < (2*MIN_BITS)'(GROUP_MIN_CYCLES >> HALF_BITS));
 
   always_ff @(posedge core_clk) begin
     if (bus_state != BUS_CHECK) begin
