@@ -53,6 +53,7 @@ module lbist_ahb
   logic         take;
   logic         phase_write;
   logic [13:0]  phase_word;
+  logic [15:2]  bus_word;
   logic         phase_legal;
   logic         phase_local;
   logic         ready_q;
@@ -173,14 +174,17 @@ module lbist_ahb
     end
   end
 
-  // Crossing into the core domain
-  lbist_reg_crossing u_crossing (
+  // Cross only the word address. Bits 1 and 0 are always 0 here, and as flops behind the crossing's
+  // kept hierarchy they would stay in the netlist as constant registers.
+  lbist_reg_crossing #(
+    .ADDRESS_LSB (2)
+  ) u_crossing (
     .far_clk            (hclk),
     .far_rst_n          (reset_q),
     .far_reset_source_n (reset_q),
     .request            (request),
     .request_write      (phase_write),
-    .request_addr       ({phase_word, 2'b00}),
+    .request_addr       (phase_word),
     .request_wdata      (ahb_hwdata),
     .ready              (ready),
     .response           (response),
@@ -191,12 +195,14 @@ module lbist_ahb
     .core_rst_n         (core_rst_n),
     .bus_req            (bus_req),
     .bus_write          (bus_write),
-    .bus_addr           (bus_addr),
+    .bus_addr           (bus_word),
     .bus_wdata          (bus_wdata),
     .bus_done           (bus_done),
     .bus_error          (bus_error),
     .bus_rdata          (bus_rdata)
   );
+
+  assign bus_addr = {bus_word, 2'b00};
 
   // Status copy in the hclk domain
   lbist_status_crossing #(

@@ -1,12 +1,14 @@
 // Register access crossing into the core domain
 
-module lbist_reg_crossing (
+module lbist_reg_crossing #(
+  parameter int ADDRESS_LSB = 0
+) (
   input  logic        far_clk,
   input  logic        far_rst_n,
   input  logic        far_reset_source_n,
   input  logic        request,
   input  logic        request_write,
-  input  logic [15:0] request_addr,
+  input  logic [15:ADDRESS_LSB] request_addr,
   input  logic [31:0] request_wdata,
   output logic        ready,
   output logic        response,
@@ -17,7 +19,7 @@ module lbist_reg_crossing (
   input  logic        core_rst_n,
   output logic        bus_req,
   output logic        bus_write,
-  output logic [15:0] bus_addr,
+  output logic [15:ADDRESS_LSB] bus_addr,
   output logic [31:0] bus_wdata,
   input  logic        bus_done,
   input  logic        bus_error,
@@ -42,7 +44,7 @@ module lbist_reg_crossing (
   logic        reset_ack;
   logic        req;
   logic        held_write;
-  logic [15:0] held_addr;
+  logic [15:ADDRESS_LSB] held_addr;
   logic [31:0] held_wdata;
   logic        ack_far;
   logic        closed_far;
