@@ -177,7 +177,7 @@ module lbist_sched
   logic        check_stage2_valid;
   logic        check_stage2_zero;
   logic        check_stage2_big;
-  logic [2*MIN_BITS-1:0] check_product_low;
+  logic [2*MIN_BITS-HALF_BITS-1:0] check_product_low;
   logic [2*MIN_BITS-1:0] check_product_high;
   logic [8:0]  check_factor;
   logic [2*MIN_BITS-1:0] check_product;
@@ -229,6 +229,7 @@ module lbist_sched
   logic [SRAM_LATENCY:0]    gold_row0_pipe;
   logic [SRAM_LATENCY:0]    gold_row1_pipe;
   logic [SIG_BEATS-1:0][SIG_BEAT_BITS-1:0] golden_beats;
+  logic [3:0]                              golden_index;
   logic [SIG_BEAT_BITS-1:0]                golden_beat;
 
   // Readout compare
@@ -600,16 +601,18 @@ module lbist_sched
     check_stage1_factor <= check_factor[MIN_BITS-1:0];
   end
 
-  // Multiply in two halves to keep each stage short
+  // Multiply in two halves to keep each stage short. The group length is compared in units of
+  // 2^HALF_BITS cycles, so the low half's bottom bits, which can never carry, are not kept; this
+  // is exact because GROUP_MIN_CYCLES is a power of two.
   always_ff @(posedge core_clk) begin
     check_stage2_zero <= check_stage1_zero;
     check_stage2_big <= check_stage1_big;
-    check_product_low <= (2*MIN_BITS)'(check_stage1_count) * (2*MIN_BITS)'(check_stage1_factor[HALF_BITS-1:0]);
+    check_product_low <= (2*MIN_BITS-HALF_BITS)'(((2*MIN_BITS)'(check_stage1_count) * (2*MIN_BITS)'(check_stage1_factor[HALF_BITS-1:0])) >> HALF_BITS);
     check_product_high <= (2*MIN_BITS)'(check_stage1_count) * (2*MIN_BITS)'(check_stage1_factor[MIN_BITS-1:HALF_BITS]);
   end
 
-  assign check_product = check_product_low + (check_product_high << HALF_BITS);
-  assign check_bad = check_stage2_zero || (!check_stage2_big && check_product < (2*MIN_BITS)'(GROUP_MIN_CYCLES));
+  assign check_product = (2*MIN_BITS)'(check_product_low) + check_product_high;
+  assign check_bad = check_stage2_zero || (!check_stage2_big && check_product < (2*MIN_BITS)'(GROUP_MIN_CYCLES >> HALF_BITS));
 
   always_ff @(posedge core_clk) begin
     if (bus_state != BUS_CHECK) begin
@@ -1009,7 +1012,23 @@ module lbist_sched
     end
   end
 
-  assign golden_beat = golden_beats[compare_beat[$clog2(SIG_BEATS)-1:0]];
+  // Load each golden beat one cycle ahead of its compare, to keep the beat multiplexer off the compare path.
+  // golden_index counts one beat ahead of compare_beat and rests at 0.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      golden_index <= 4'd0;
+    end else if (readout_armed && readout_timer == 5'd0) begin
+      golden_index <= 4'd1;
+    end else if (golden_index == 4'(SIG_BEATS - 1)) begin
+      golden_index <= 4'd0;
+    end else if (golden_index != 4'd0) begin
+      golden_index <= golden_index + 4'd1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    golden_beat <= golden_beats[golden_index[$clog2(SIG_BEATS)-1:0]];
+  end
 
   for (genvar tile = 0; tile < TILES; tile++) begin : g_compare
     assign beat_flag[tile] = sig_data[tile][STAT_CMD_ERROR:STAT_MAP_INCOMPLETE] != 3'h0;
