@@ -403,8 +403,7 @@ close $view
 if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> tile_fast_insertion]} {
   error "top cts: no max_clock_tree_path in $::env(TOP_TILE_FAST_LIB)"
 }
-proc report_tile_balance {} {
-  global tile_insertion tile_fast_insertion
+proc report_tile_balance {tile_insertion tile_fast_insertion} {
   foreach corner {slow fast} insertion [list $tile_insertion $tile_fast_insertion] {
     set registers [mean_clock_arrival core_clk $corner]
     set offsets {}
@@ -418,7 +417,7 @@ proc report_tile_balance {} {
       $registers [join $offsets ", "]]
   }
 }
-report_tile_balance
+report_tile_balance $tile_insertion $tile_fast_insertion
 
 # Hang each SRAM on the nearest ungated leaf of the register tree
 # Gated nets are left out, since an SRAM clock must not stop with a clock gate.
@@ -613,7 +612,7 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 top_clock_report "after repair"
-report_tile_balance
+report_tile_balance $tile_insertion $tile_fast_insertion
 
 # Write slack and the macros' clock arrivals
 set report [open $::env(REPORTS_DIR)/top_cts.rpt w]
