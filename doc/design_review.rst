@@ -244,8 +244,12 @@ The tile clock branches of *Specification*, section Tile clock branches, were
 reviewed before they were built, with only the requirements and the
 specification's clocking sections to hand. The review worked the cluster
 ports, the spine ports and the test clock muxes through the structure at SS
-and FF in every mode. Its twelve findings are below. A finding whose fix is
-not yet built says so in its last column.
+and FF in every mode. Its twelve findings are below. The structure was then
+built in run top-route-5 with the fixes marked there, and failed at global
+route: the end columns still hang on long stages from the root, and their
+tiles' cluster outputs missed hold by 69.2 ps. The tree keeps its chains for
+now (*Specification*, section Tile clock branches), and C1, C3, C8 and C12
+apply to them as well.
 
 .. list-table::
    :header-rows: 1
@@ -274,7 +278,7 @@ not yet built says so in its last column.
        enable is low, and timing shows nothing.
      - high
      - Only nets that reach the root through buffers alone are candidates.
-     - the tree step's candidate count (runs/top_route_5.rst)
+     - run top-route-5 (416 candidate nets), not kept
    * - C3
      - The FF offset estimate uses the whole tree's ratio for its upper part
      - The lower levels of the register tree scale by 0.52 to 0.53, so the
@@ -293,7 +297,7 @@ not yet built says so in its last column.
      - The branch starts further up the tree, or at the root, and reaches
        the column in stages of the shortest span (60, 75, 90 or 115 um)
        that arrives in time. The step stops if none does.
-     - the tree step's per-column lines (runs/top_route_5.rst)
+     - run top-route-5: the end columns took two 145 um stages from the root; not kept
    * - C5
      - The 1 ps per um rule was ambiguous
      - Taken as a delay it over-predicts wire delay five times, and a
@@ -301,7 +305,7 @@ not yet built says so in its last column.
      - medium
      - Distance only decides how many stages a branch needs. The delay
        cells are sized on the timed arrival after the branch is placed.
-     - the tree step's predicted and measured pin arrivals
+     - run top-route-5, not kept
    * - C6
      - Spine hold depends on the tap lying above the tile's own broadcast
        registers
@@ -349,7 +353,7 @@ not yet built says so in its last column.
        10 ps at SS.
      - low
      - The mean is measured again after the branches and after repair.
-     - the tree step's balance lines
+     - the tree step's balance lines (run top-route-5: the mean rose from 570.9 to 639.1 ps at SS)
    * - C12
      - No limit on the offset between the levels
      - A tile register 25 ps from the tile's mean plus a 6 ps offset lies

@@ -149,10 +149,14 @@ Clock trees
    lie on an SRAM, and legalization would put it at the SRAM's edge. Each
    clock gate whose registers run more than 20 ps behind the registers'
    mean then moves up that tree, to a net whose arrival makes up the gate's
-   own subtree. Each column of two tiles then takes its clock from the
-   register tree itself, so that the tiles and the top's registers share the
-   path from the root to that tap, as described below.
-   Each SRAM takes its clock from the nearest ungated
+   own subtree. The tiles hang on a tree of their own: a chain of repeaters
+   along the spine from the root to each column of two tiles, a stage per
+   115 um of its run. Delay cells at the head of each chain hold it back
+   until the tiles' own insertion delay brings their registers level with
+   the mean arrival of the top's registers at SS, and a delay cell stays
+   only if it brings the column nearer that target. The tree step prints
+   each tile's offset from the top's mean at SS and FF after repair. Each
+   SRAM takes its clock from the nearest ungated
    leaf of the register tree. Port budgets at both levels count from the
    mean register arrival of the built tree. A tile whose registers run
    behind the top's loses hold on its cluster inputs, whose minimum input
@@ -207,30 +211,20 @@ Tile clock branches
 
    The tile's own tree scales by 0.52 and the top's register tree, over its
    whole depth, by 0.55. Stages that span less than 30 um therefore scale
-   like both, and the repeater chains of 100 to 170 um that the tiles had
-   before scale by 0.64 to 0.68. With about 375 ps of such chain at SS
+   like both, and the repeater chains of 100 to 170 um that feed the tiles
+   scale by 0.64 to 0.68. With about 375 ps of such chain at SS
    ahead of the tiles, the tiles' registers came out some 35 ps behind the
    top's at FF by the stage figures, and 157 ps behind u_bcast's in the flat
    timing of run top-route-3, where the last stage's 140 um of wire also
    gave the tile pins 198.5 ps of clock slew.
 
-   Each column of two tiles therefore takes a branch from the register tree
-   net whose driver lies within 60 um of the column's pins and whose arrival
-   lies below the pin target (the top's mean less the tile's insertion at
-   SS) by the least, counting 1 ps per um of distance. The branch is one
-   BUFx12 between the two pins, which face each other across the spine, and
-   BUFx4 delay stages at its head, each kept only if it brings the column
-   nearer the target. Every branch stage spans under 30 um.
-
-   With the tap at about 330 ps, 45 ps of branch and the tile's 198 ps at
-   SS against a mean of about 575 ps, the tiles' registers reach the mean at
-   SS by construction, and at FF they lie at
-   0.55 x 330 + 0.52 x 45 + 102.8 - 0.55 x 575, or about 8 ps before the
-   mean. The part of the register tree above the tap is shared with the
-   top's registers on the same side of the root, such as u_bcast's stages
-   for that tile, but not with the registers at the centre, so its long
-   stages still move the tiles against the top's mean by a few ps at FF.
-   The tree step prints each tile's offset from the mean at both corners.
+   Branches taken from the register tree, with
+   short stages and a buffer between each column's two pins, were built in
+   run top-route-5. No tree net near an end column arrives early enough, so
+   those columns still needed two 145 um stages from the root, and at global
+   route the end tiles' cluster outputs missed hold by 69.2 ps, against
+   12.3 ps with the chains. The chains therefore stay until the branches are
+   balanced on global-route parasitics.
 
 Resets
 ------

@@ -117,12 +117,12 @@ Runs
    * - top-route-4
      - top
      - a5575c6
-     - routed, GDS (not signed off)
-     - -12.1
-     - -12.1
-     - -8.7 (FF -22.3)
+     - routed, GDS, full sign-off run (SIGNOFF FAIL, not signed off)
+     - -21.9 (sign-off, mbist SS)
+     - -160.2 (sign-off, mbist SS)
+     - -8.8 (FF), cluster outputs -21.4 (FF)
      - 0
-     - 0 router markers
+     - drc passes
      - 4,210
      - top_route_4.rst
    * - top-route-4b
@@ -136,3 +136,14 @@ Runs
      - not run
      - not run
      - top_route_4.rst
+   * - top-route-5
+     - top
+     - 8d750ec
+     - global route, stopped in repair
+     - +29.8 (tree step)
+     - 0 (tree step)
+     - -69.2 at global route (cluster outputs)
+     - not read
+     - not run
+     - not read
+     - top_route_5.rst

@@ -194,8 +194,70 @@ Setup improved by 22.5 ps and tns from -714.2 to -12.1 ps; hold got worse
 check lets through). The worst hold paths were not read before the session
 ended.
 
-What was not run on this database: ``signoff run signoff/lbist_top.toml``,
-the project's own checks (layout checks, flat timing, scan and hand-off
-simulations) and the views. The sign-off figures in ``signoff/pending`` and
-the README are still those of ``top-route-3``. The layout picture is
-``runs/images/top_route_4.png``.
+Sign-off of the routed database
+-------------------------------
+
+``signoff run signoff/lbist_top.toml -j 12 --record`` ran in full on this
+database at commit 6dc3a48 (103 minutes)::
+
+    PASS  bench        17 of 17 items passed
+    OPEN  equiv        5 of 6 items passed
+    OPEN  electrical   20 of 31 items passed
+    OPEN  slack        75 of 105 items passed
+    OPEN  rtl          4 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    OPEN  mutants      1 of 2 items passed
+    FAIL  clocks       34 of 35 items passed
+            fail pending/*: nothing fails under the pending row lbist_top:clocks: remove the row
+    FAIL  constrained  40 of 41 items passed
+            fail pending/*: nothing fails under the pending row lbist_top:constrained: remove the row
+    PASS  sdc          54 of 54 items passed
+    SIGNOFF FAIL lbist_top (not signed off): 22 passed; failed: clocks, constrained;
+      open: mutants, equiv, rtl, slack, electrical
+
+So the leaf pull cleared the clock slew at TT (112.9 ps in top-route-3), the
+scan inputs' clocks of commit 9e3f373 cleared the constrained check in every
+mode, and the test clock taps cleared the shift and capture misses
+(AHB-Lite input hold -217.2 ps and ``tdo_en`` output setup -85.9 ps in
+top-route-3). Both stale rows were removed from ``signoff/pending``.
+
+The slack items that still fail, with their causes::
+
+    setup/lbist/SS  -12.1 ps  u_core_reset_sync/second_stage/QN to u_sched/g_table[11].u_gate/gate_cell/ENA; 1 of 21496
+    setup/mbist/SS  -21.9 ps  u_mbist/ram_wd[125] to u_map_ram2/wd_q[123]; 9 of 21502
+    hold/lbist/SS    -6.8 ps  scan_in[14] to u_map_ram3/rd_data[5] SI; 1 of 21622
+    hold/lbist/FF    -8.8 ps  u_map_ram2/wd_q[25] to u_map_ram2/wd_q[9] SI; 11 of 21622
+    output_hold/lbist/SS  -8.7 ps  u_tile6/cp_out[136] to cluster6_cp_out[136]; 1282 of 5180
+    output_hold/lbist/FF -21.4 ps  u_tile6/cp_out[136] to cluster6_cp_out[136]; 1454 of 5180
+
+- The one setup miss in lbist and tap is the core reset's fan-out into the
+  enable of a table clock gate (the gate's enable is ``table_store && ... ||
+  !core_rst_n``). It is distance from the synchronizer at the centre to the
+  gate, not logic depth.
+- The mbist misses are the memory BIST write data into the input registers
+  of ``u_map_ram2`` and ``u_map_ram3`` (9 endpoints), which sit at the far
+  side of the SRAMs from ``u_mbist``: distance again.
+- The register hold misses are on scan inputs (shift paths between adjacent
+  flops and one scan input port), a few ps each.
+- The cluster outputs carry the large count. They run as plain wires from
+  the tiles' ``cp_out`` pins, and their budget counts from the top's mean
+  register arrival. The tiles of the inner east column (tiles 2 and 6, 22
+  and 18 of the 40 worst endpoints) clock ahead of that mean, so the output
+  hold check misses there at every corner, while the end columns clock
+  after it at FF (tile 7 in the flat timing below). This is the clock balance
+  between the levels that the next run addresses.
+
+Flat timing (``make flat-timing``) on the same database::
+
+    lbist    SS   setup -12.1  hold  -0.8   cluster7_obs_in[774] -> u_tile7/u_compactor/obs[774]
+    lbist    FF   setup 196.7  hold -27.5   u_bcast/tile_map_index[37] -> u_tile7/u_map/beat_index[2]
+    mbist    SS   setup -21.9  hold  -0.8
+    shift    FF   setup 330.4  hold -33.2   cluster7_obs_in[774] -> u_tile7/u_compactor/obs[774]
+    capture  FF   setup 339.1  hold -27.5
+
+Flat hold into the tiles improved from -64.8 ps (top-route-3) to -27.5 ps at
+FF. In the worst path the tile's clock comes through the column's three
+chain stages, whose last wire delivers 117.1 ps of slew to the tile's first
+clock buffer at FF (38.4 ps of wire, and the buffer takes 37.2 ps where the
+tile's own run gives it about 20 ps); the tile's registers then clock
+110 ps after the broadcast register that launches the path.

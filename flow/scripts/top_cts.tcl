@@ -204,18 +204,28 @@ set register_arrival [mean_clock_arrival core_clk slow]
 set tile_target [expr {$register_arrival - $tile_insertion}]
 puts [format "top cts: registers' mean arrival %.1f ps, tile pin target %.1f ps" $register_arrival $tile_target]
 
-# Take each tile column's clock from the register tree beside it
-# Tile clocks from chains of their own missed the top's registers at the fast corner. Their 100 to 170 um
-# stages are mostly wire, which runs as slow at FF as at SS: FF over SS stage delay is 0.64 to 0.68 at
-# such spans, against 0.52 to 0.54 at 30 um and less, where the tile's own tree (0.52) and most of the
-# register tree lie (run top-route-4, measured at both corners). In the flat timing of run top-route-3
-# the tile pins also saw 198.5 ps of clock slew at FF and the tiles' registers ran 157 ps after
-# u_bcast's. So each column of two tiles now takes a branch from the register tree net nearest its pins
-# that arrives early enough, and the tile pins share the register tree's path up to that tap. The branch
-# is a BUFx12 between the two pins, with BUFx4 delay stages at its head, each kept only if it brings the
-# column nearer the target; every branch stage spans less than 30 um.
+# Give the tiles a tree of their own from the clock root
+# The register tree reaches the strip's ends too late for the end tiles, whose registers would
+# then run up to 180 ps behind the top's (run top-cts-trial). Each column of two tiles gets a chain
+# of repeaters along the spine, its first at the root buffer, and each chain is then delayed at its
+# head until its tiles' registers meet the top's mean.
+# The root sits west of the strip's centre, so the columns' runs differ from 97 to 345 um. With
+# one more buffer at the root and four stages in every chain, the east end column came 60 ps after
+# the target and the inner west column 39 ps before it (run top-route-2, first tree); every chain
+# now takes a stage per 115 um of its own run, about the length at which a BUFx12 stage is fastest
+# on M5, and the early ones are delayed.
+# Such chains are mostly wire, which is as slow at FF as at SS: in the flat timing of run
+# top-route-3 the tile pins had a clock slew of 198.5 ps at FF and the tiles' registers ran 157 ps
+# after u_bcast's there. Shorter stages were tried in run top-route-4 and scale the other way: at
+# 50 um the end columns came 58 ps after the target at SS, and at 72 um the tiles' pins reached
+# 180.7 ps at FF against registers at 328.6 ps, so hold at the cluster outputs, which run as plain
+# wires, missed by 53.0 ps at FF after global route. A stage length that matches the register
+# tree at both corners needs more than one length per column, and is not done yet.
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set root_buffer [[lindex [[[$block findBTerm core_clk] getNet] getITerms] 0] getInst]
+set root_net [[$root_buffer findITerm Y] getNet]
+lassign [[$root_buffer findITerm Y] getAvgXY] found root_x root_y
 
 proc new_clock_buffer {master name x y input_net output_net} {
   set inst [odb::dbInst_create [ord::get_db_block] $master $name]
@@ -230,13 +240,6 @@ proc new_clock_net {name} {
   $net setSigType CLOCK
   return $net
 }
-proc pin_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [get_property [get_pins [[$pin getInst] getName]/core_clk] arrival_max_rise]}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
 
 # Group the tiles' clock pins by column, since the two rows share x
 set columns [dict create]
@@ -248,144 +251,90 @@ foreach macro $::top_macro_clocks {
   dict lappend columns $pin_x $clock_pin
 }
 
-# Lay one branch per column, from the latest register tree net that still reaches the pins in time
-# A net beside the column serves where the tree gets there early enough. Towards the strip's ends
-# the tree arrives too late for that (by about 200 ps, the tile's own insertion), so the branch then
-# starts further up the tree and runs to the column in stages, with its last buffer between the pins.
-# Stages of 60 um scale nearly as the tile's own tree between SS and FF, but at about 60 ps each
-# they cannot reach the end columns in time even from the root, so a column takes the shortest
-# stage span, of 60, 75, 90, 115 and 145 um, that reaches it. A BUFx12 stage is taken as 40 ps plus
-# 0.35 ps per um at SS (run top-route-4, measured).
-# Only nets that reach the root through buffers alone may feed a tile, since a tile must never lose
-# its clock to a clock gate's enable.
-set root_buffer [[lindex [[[$block findBTerm core_clk] getNet] getITerms] 0] getInst]
-set root_net [[$root_buffer findITerm Y] getNet]
-lassign [[$root_buffer findITerm Y] getAvgXY] found root_x root_y
-set root_arrival [get_property [get_pins [$root_buffer getName]/Y] arrival_max_rise]
-proc ungated_nets {root_net} {
-  set found [dict create]
-  set todo [list $root_net]
-  while {[llength $todo]} {
-    set net [lindex $todo 0]
-    set todo [lrange $todo 1 end]
-    dict set found [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      if {![string match BUF* [[$inst getMaster] getName]]} continue
-      set next [[$inst findITerm Y] getNet]
-      if {$next ne "NULL" && ![dict exists $found [$next getName]]} {
-        lappend todo $next
-      }
-    }
-  }
-  return $found
-}
-set ungated [ungated_nets $root_net]
-set tree_nets {}
-foreach candidate [core_tree_nets] {
-  if {[dict exists $ungated [[lindex $candidate 0] getName]]} {
-    lappend tree_nets $candidate
-  }
-}
-puts "top cts: [llength $tree_nets] ungated register tree nets may feed a tile column"
+# Lay one chain per column
+set stage_length [expr {115.0 * $dbu}]
 set column_index 0
-set branch_delay 45.0
 dict for {column_x pins} $columns {
-  set sum_y 0
-  foreach pin $pins {
-    lassign [$pin getAvgXY] found x y
-    incr sum_y $y
-  }
-  set driver_y [expr {$sum_y / [llength $pins]}]
-  set best ""
-  foreach stage_span {60.0 75.0 90.0 115.0 145.0} {
-    set stage_delay [expr {40.0 + 0.35 * $stage_span}]
-    set best_arrival -1e18
-    foreach candidate [concat $tree_nets [list [list $root_net $root_x $root_y $root_arrival]]] {
-      lassign $candidate net x y arrival
-      set distance [expr {(abs($x - $column_x) + abs($y - $driver_y)) / double($dbu)}]
-      set stages [expr {int(ceil(max(0.0, $distance - 30.0) / $stage_span))}]
-      set predicted [expr {$arrival + $stages * $stage_delay + $branch_delay}]
-      if {$predicted > $tile_target} continue
-      if {$predicted > $best_arrival} {
-        set best [list $net $x $y $arrival $stages $distance]
-        set best_arrival $predicted
-      }
-    }
-    if {$best ne ""} break
-  }
-  if {$best eq ""} {
-    puts [format "top cts: root %s at (%.1f, %.1f) um, %.1f ps; column pins at (%.1f, %.1f) um" [$root_net getName] \
-      [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}] $root_arrival \
-      [expr {$column_x / double($dbu)}] [expr {$driver_y / double($dbu)}]]
-    write_db $::env(RESULTS_DIR)/4_1_cts_stopped.odb
-    error "top cts: no register tree net reaches tile column $column_index by [format %.1f $tile_target] ps"
-  }
-  lassign $best source_net source_x source_y source_arrival stages distance
-  set input_net $source_net
+  set stages [expr {max(1, int(round(abs($column_x - $root_x) / $stage_length)))}]
+  set input_net $root_net
   for {set stage 1} {$stage <= $stages} {incr stage} {
-    set x [expr {$source_x + ($column_x - $source_x) * $stage / double($stages + 1)}]
-    set y [expr {$source_y + ($driver_y - $source_y) * $stage / double($stages + 1)}]
+    set x [expr {$root_x + ($column_x - $root_x) * ($stage - 1) / double($stages)}]
     set output_net [new_clock_net tile_clock_net_${column_index}_$stage]
-    new_clock_buffer $buffer_master tile_clock_${column_index}_$stage $x $y $input_net $output_net
+    new_clock_buffer $buffer_master tile_clock_${column_index}_$stage $x $root_y $input_net $output_net
     set input_net $output_net
   }
-  set branch_net [new_clock_net tile_clock_net_$column_index]
-  set branch [new_clock_buffer $buffer_master tile_clock_$column_index $column_x $driver_y $input_net $branch_net]
   foreach pin $pins {
-    $pin connect $branch_net
+    $pin connect $input_net
   }
-  set head $branch
-  if {$stages} {
-    set head [$block findInst tile_clock_${column_index}_1]
-  }
-  puts [format "top cts: tile column %d at x %.1f um on %s (%.1f ps, %.1f um away), %d stages of %.0f um, predicted %.1f ps" \
-    $column_index [expr {$column_x / double($dbu)}] [$source_net getName] $source_arrival $distance $stages \
-    $stage_span $best_arrival]
-  dict set column_heads $column_index [list $head $source_net $pins]
+  puts [format "top cts: tile column %d at x %.1f um, %d repeaters over %.1f um" $column_index \
+    [expr {$column_x / double($dbu)}] $stages [expr {abs($column_x - $root_x) / double($dbu)}]]
   incr column_index
 }
 detailed_placement
 estimate_parasitics -placement
 
-# Delay each column that reaches its tiles early, at the head of its branch
-dict for {column_index head_info} $column_heads {
-  lassign $head_info head source_net pins
-  lassign [$head getLocation] head_x head_y
-  set arrival [pin_arrival $pins]
+# Delay each column that reaches its tiles early, at the head of its chain
+proc column_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set inst [[$pin getInst] getName]
+    set total [expr {$total + [get_property [get_pins $inst/core_clk] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+set column_index 0
+dict for {column_x pins} $columns {
+  set arrival [column_arrival $pins]
+  set head [$block findInst tile_clock_${column_index}_1]
+  set head_x [lindex [$head getLocation] 0]
   set added 0
   set tile_target [expr {[mean_clock_arrival core_clk slow] - $tile_insertion}]
+  # A delay buffer stays only if it brings the column nearer the target. Stopping 10 ps short of
+  # it instead left the columns 370.6 to 397.2 ps against 376.1 ps (run top-route-3), since one
+  # BUFx4 stage with its wire is worth 10 to 25 ps.
   while {$arrival < $tile_target && $added < 12} {
     incr added
+    set name tile_clock_${column_index}_delay_$added
     set delay_net [new_clock_net tile_clock_net_${column_index}_delay_$added]
     set input_pin [$head findITerm A]
     $input_pin disconnect
     $input_pin connect $delay_net
     set previous_head $head
-    set head [new_clock_buffer $delay_master tile_clock_${column_index}_delay_$added $head_x $head_y \
-      $source_net $delay_net]
+    set head [new_clock_buffer $delay_master $name $head_x $root_y $root_net $delay_net]
     estimate_parasitics -placement
     set previous_arrival $arrival
-    set arrival [pin_arrival $pins]
+    set arrival [column_arrival $pins]
+    set tile_target [expr {[mean_clock_arrival core_clk slow] - $tile_insertion}]
     if {abs($arrival - $tile_target) > abs($previous_arrival - $tile_target)} {
       set input_pin [$previous_head findITerm A]
       $input_pin disconnect
-      $input_pin connect $source_net
+      $input_pin connect $root_net
       odb::dbInst_destroy $head
       odb::dbNet_destroy $delay_net
       set head $previous_head
       incr added -1
       estimate_parasitics -placement
-      set arrival [pin_arrival $pins]
+      set arrival [column_arrival $pins]
       break
     }
   }
-  puts [format "top cts: tile column %d, pin arrival %.1f ps after %d delay buffers, target %.1f ps" \
-    $column_index $arrival $added $tile_target]
+  puts [format "top cts: tile column %d, pin arrival %.1f ps after %d delay buffers" $column_index $arrival $added]
+  incr column_index
 }
 detailed_placement
 estimate_parasitics -placement
+proc tile_pin_arrival {} {
+  set total 0.0
+  set pins [get_pins -of_objects [get_cells -filter "ref_name == lbist_tile" *] -filter "name == core_clk"]
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+set register_arrival [mean_clock_arrival core_clk slow]
+set tile_target [expr {$register_arrival - $tile_insertion}]
+puts [format "top cts: registers' mean arrival %.1f ps; tiles' mean pin arrival %.1f ps, target %.1f ps" \
+  $register_arrival [tile_pin_arrival] $tile_target]
 
 # Compare the tiles with the registers at both corners
 proc pin_arrival_at {pin corner} {
