@@ -261,3 +261,30 @@ chain stages, whose last wire delivers 117.1 ps of slew to the tile's first
 clock buffer at FF (38.4 ps of wire, and the buffer takes 37.2 ps where the
 tile's own run gives it about 20 ps); the tile's registers then clock
 110 ps after the broadcast register that launches the path.
+
+Clock balance after routing
+---------------------------
+
+The tree step fits each tile column's delay cells at SS on placement
+estimates (clock wires on M5). On the routed database, with its extracted
+parasitics at both corners, the tiles' registers (pin arrival plus the
+views' insertion of 198.0 ps at SS and 102.8 ps at FF) lie well ahead of the
+top's mean register arrival::
+
+    tree step (estimates), pin arrival at SS: u_tile0 404.7  u_tile2 379.9  u_tile3 387.1 ps
+    routed, pin arrival at SS:                u_tile0 344.3  u_tile2 306.7  u_tile3 371.3 ps
+    routed, offset from the mean, SS (592.1 ps): tile0 -68.6  tile1 -65.4  tile2 -104.4  tile3 -42.7 ps
+    routed, offset from the mean, FF (335.2 ps): tile0 -34.5  tile1 -44.9  tile2  -66.1  tile3 -15.9 ps
+
+(tiles 4 to 7 equal tiles 0 to 3 to 0.2 ps). The chains' long wires came out
+up to 73 ps faster once routed than the placement estimate gave, while the
+top's mean rose by 17 ps. So the cluster outputs of the inner east column
+(tiles 2 and 6) miss hold in sign-off, and the fit made at the tree step
+cannot hold after routing. The views' scalar insertion also hides what the
+flat timing shows at the end columns, where the chains' last wire gives the
+tile pins 117 ps of slew at FF and the tile's own tree runs about 40 ps
+longer than its view says.
+
+This points the next step at a scripted ECO on the routed database: a
+buffer at each column's pins (for the slew), and delay cells sized from the
+routed arrivals at both corners, with only those nets rerouted.
