@@ -146,6 +146,12 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final.sha $(TOP_RESULTS)/5_route.odb
 	$(call top_route_run,top_final_report.tcl,top_final_report)
 	$(call top_run,top_image.tcl,top_image_routed,slow) OR_ARGS=-gui TOP_IMAGE_STAGE=routed
 
+# Tile clock balance on the routed database, written as 5_eco.odb (a trial stage: its detailed
+# route stopped with DRT-1231 in run top-eco-1, and make signoff does not run it yet)
+.PHONY: top-eco-balance
+top-eco-balance: $(TOP_RESULTS)/5_route.odb
+	$(call top_route_run,top_eco_balance.tcl,top_eco_balance)
+
 # Hand-off views of both levels, collected in one folder
 HANDOFF_DIR = build/handoff
 TOP_VIEWS_DIR = $(TOP_WORK)/views

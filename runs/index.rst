@@ -147,3 +147,14 @@ Runs
      - not run
      - not read
      - top_route_5.rst
+   * - top-eco-1
+     - top
+     - on top-route-4
+     - detailed route stopped (DRT-1231)
+     - not read
+     - not read
+     - not read
+     - not read
+     - 699 violations after 2 iterations
+     - not read
+     - top_eco_1.rst
