@@ -1,7 +1,7 @@
 Run top-eco-1: tile clock balance on the routed top
 ===================================================
 
-Commit of the script: the one that adds ``flow/scripts/top_eco_balance.tcl``.
+Script: ``flow/scripts/top_eco_balance.tcl`` as first committed (ed3cb3d).
 Database: run top-route-4's ``5_route.odb`` with its extracted parasitics,
 in a copy. Stopped in detailed route. Not kept.
 
