@@ -129,9 +129,14 @@ Open (each stands in `signoff/pending`):
   (run top-route-5) failed at global route and were not kept; the chains
   stay. The tile's cluster-port budgets that would absorb the measured
   offset (review finding C1) need a new tile run.
-- No repair of the routed top database is in the flow: one was tried on the
-  database of run top-route-2, and its detailed route diverged. Repairs
-  happen at the tree step and at global route.
+- On the routed top-route-4 database the tiles' registers lie 43 to 104 ps
+  ahead of the top's mean at SS and 16 to 66 ps at FF, because the tree
+  step fits the chains on placement estimates (`runs/top_route_4.rst`). A
+  scripted ECO stage that adds a pin buffer and delay cells per column on
+  the routed database (`make top-eco-balance`, run top-eco-1) stopped in
+  detailed route with DRT-1231 on an untouched net, and is not yet in `make
+  signoff`. The earlier timing repair on a routed database (run top-route-2)
+  diverged in detailed route.
 - `make top-views` and `make handoff` last ran on run top-route-3, whose
   view sessions read hold at -81.8 ps (slow) and -42.8 ps (fast) where
   sign-off reads it met.
