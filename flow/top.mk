@@ -149,23 +149,57 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final.sha $(TOP_RESULTS)/5_route.odb
 # Hand-off views of both levels, collected in one folder
 HANDOFF_DIR = build/handoff
 TOP_VIEWS_DIR = $(TOP_WORK)/views
+TILE_SIGNOFF = build/signoff/lbist_tile
+TILE_MODES = lbist shift
+TOP_MODES = lbist mbist tap shift capture
 
 .PHONY: top-views handoff
 
+# Views of the routed top, each corner in a session of its own on the tile's views of the same
+# corner, then the constraints of every mode written out whole
 top-views: top-final
-	for corner in slow fast; do
+	for corner in slow fast typ; do
 	  $(TOP_ROUTE_ORFS) run RUN_SCRIPT=flow/scripts/top_views.tcl RUN_LOG_NAME_STEM=top_views_$$corner \
-	    CORNERS=$$corner TOP_VIEWS_DIR=$(TOP_VIEWS_DIR)
+	    CORNERS=$$corner TOP_VIEWS_DIR=$(TOP_VIEWS_DIR) \
+	    'TYP_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(TOP_RAM_LIBS) $(TOP_TILE_VIEWS)/lbist_tile_typ.lib'
+	done
+	for mode in $(TOP_MODES); do
+	  $(TOP_ROUTE_ORFS) run RUN_SCRIPT=flow/scripts/views_sdc.tcl RUN_LOG_NAME_STEM=top_sdc_$$mode \
+	    VIEWS_MODE_SDC=constraints/lbist_top_$$mode.sdc VIEWS_SPEF=$(TOP_VIEWS_DIR)/lbist_top_slow.spef \
+	    VIEWS_SDC_OUT=$(TOP_VIEWS_DIR)/lbist_top_$$mode.sdc
 	done
 
+# Both levels from their final databases. The tile's views must come from the database that its
+# sign-off passed, and the top's views are written on exactly those.
 handoff: tile-views top-views
+	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/tile $(HANDOFF_DIR)/top
-	cp $(TILE_VIEWS_DIR)/lbist_tile.{gds,lef,v} $(TILE_VIEWS_DIR)/lbist_tile_{slow,fast,typ}.lib $(HANDOFF_DIR)/tile/
-	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF_DIR)/tile/lbist_tile.spef
-	cp constraints/lbist_tile_*.sdc build/tile/scan/lbist_tile_chains.txt $(HANDOFF_DIR)/tile/
+
+	# Check the tile's views against its sign-off
+	if [ "$$(realpath $(TOP_TILE_VIEWS))" != "$$(realpath $(TILE_VIEWS_DIR))" ]; then
+	  echo "FAIL: handoff: the top reads the tile views in $(TOP_TILE_VIEWS), not $(TILE_VIEWS_DIR)"
+	  exit 1
+	fi
+	$(PYTHON) scripts/handoff_tile_check.py $(TILE_SIGNOFF)/report.json $(TILE_RESULTS)/6_final.odb $(TILE_VIEWS_DIR)
+
+	# Tile
+	for corner in slow typ fast; do
+	  cp $(TILE_VIEWS_DIR)/lbist_tile_$$corner.lib $(TILE_VIEWS_DIR)/lbist_tile_$$corner.spef $(HANDOFF_DIR)/tile/
+	done
+	cp $(TILE_VIEWS_DIR)/lbist_tile.{gds,lef,v} $(TILE_VIEWS_DIR)/lbist_tile_pg.v $(HANDOFF_DIR)/tile/
+	cp $(TILE_WORK)/scan/lbist_tile_chains.txt $(HANDOFF_DIR)/tile/
+	for mode in $(TILE_MODES); do
+	  $(TILE_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views_sdc.tcl RUN_LOG_NAME_STEM=tile_sdc_$$mode \
+	    VIEWS_MODE_SDC=$(CURDIR)/constraints/lbist_tile_$$mode.sdc VIEWS_SPEF=$(TILE_VIEWS_DIR)/lbist_tile_slow.spef \
+	    VIEWS_SDC_OUT=$(abspath $(HANDOFF_DIR))/tile/lbist_tile_$$mode.sdc
+	done
+
+	# Top
+	for corner in slow typ fast; do
+	  cp $(TOP_VIEWS_DIR)/lbist_top_$$corner.lib $(TOP_VIEWS_DIR)/lbist_top_$$corner.spef $(HANDOFF_DIR)/top/
+	done
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF_DIR)/top/lbist_top.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF_DIR)/top/lbist_top.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF_DIR)/top/lbist_top.spef
-	cp $(TOP_VIEWS_DIR)/lbist_top.lef $(TOP_VIEWS_DIR)/lbist_top_{slow,fast}.lib $(HANDOFF_DIR)/top/
-	cp constraints/lbist_top_*.sdc build/top/scan/lbist_top_chains.txt $(HANDOFF_DIR)/top/
+	cp $(TOP_VIEWS_DIR)/lbist_top.{lef,v} $(TOP_VIEWS_DIR)/lbist_top_pg.v $(HANDOFF_DIR)/top/
+	cp $(foreach mode,$(TOP_MODES),$(TOP_VIEWS_DIR)/lbist_top_$(mode).sdc) $(HANDOFF_DIR)/top/
+	cp $(TOP_WORK)/scan/lbist_top_chains.txt $(HANDOFF_DIR)/top/
 	ls -l $(HANDOFF_DIR)/tile $(HANDOFF_DIR)/top
