@@ -210,3 +210,138 @@ Status
 
 The block is not signed off yet. The status table in the README lists what
 is open.
+
+
+Timing views
+------------
+
+Each level is handed off with a Liberty view for SS, TT and FF, written
+from its routed database by ``make handoff`` (``flow/scripts/tile_views.tcl``
+and ``flow/scripts/top_views.tcl``). The views model the ``lbist`` mode. Each
+corner is written in an OpenROAD session of its own, with only that
+corner's libraries loaded, and in that session:
+
+* the routed wires are extracted and read back from the SPEF that is handed
+  off, which is the same extraction that sign-off times;
+* the ``lbist`` constraints are read without ``set_driving_cell``, because
+  the timing model would count the driver into every arc;
+* the SPEF is read again after the constraints and again just before the
+  model is written, because the timer otherwise keeps reduced nets from the
+  port budgets' arrival queries and the model comes out derated.
+
+The tile's views are written with a 150 ps edge at ``core_clk``, the middle
+of the 112 to 186 ps that the top's tree delivers to the eight tile clock
+pins. The view's arcs do not follow the slew at its clock pin, so a copy
+whose edge differs from 150 ps is off by about 0.2 ps per ps of slew
+(about 7 ps at either end). The top's views have an ideal edge at their
+clock ports.
+
+.. list-table:: Hand-off files (``build/handoff/tile`` and ``build/handoff/top``)
+   :header-rows: 1
+   :widths: 36 64
+
+   * - file
+     - contents
+   * - ``NAME.gds``, ``NAME.lef``
+     - layout and abstract
+   * - ``NAME.v``
+     - routed netlist without fill, decap, taps and supply pins, for
+       timing and simulation
+   * - ``NAME_pg.v``
+     - routed netlist with every cell and the supply pins, for LVS and power
+   * - ``NAME_slow.spef``, ``NAME_typ.spef``, ``NAME_fast.spef``
+     - extracted parasitics for SS, TT and FF (one RC set, so the three
+       files are equal), with ``|`` as the divider because the flat names
+       contain slashes
+   * - ``NAME_slow.lib``, ``NAME_typ.lib``, ``NAME_fast.lib``
+     - timing views for SS, TT and FF, without on-chip variation
+   * - ``NAME_MODE.sdc``
+     - constraints of each mode, written out whole with every object and
+       reference pin spelled out, in ps and fF (the reasons for the
+       exceptions are in ``constraints/``)
+   * - ``NAME_chains.txt``
+     - scan chain definitions
+
+``make handoff`` stops unless the tile's views were written from the
+database that passed the tile's sign-off, and the top's views are written on
+those same tile views.
+
+``make view-check`` checks the views of both levels at every corner in two
+ways:
+
+* Every data port is timed through the view, in a harness that holds one
+  instance of it, and flat, on the handed-off netlist and SPEF. Both sides
+  use the ``lbist`` constraints without derates, with the port budgets
+  counted from the clock's edge at its port. Setup and hold must agree
+  within 2 ps at every port. At an output, hold is compared with the flat
+  late arrival from the same launching edge, for the reason given below.
+* The slack that each view session reads must be within 5 ps of sign-off's
+  figure for the same database and tile views. The 5 ps covers the driving
+  cells, which sign-off keeps and the sessions leave out.
+
+``make view-check-fault`` writes a tile view the way that the views of runs
+tile-route-2 and top-route-3 were written, with the wires extracted but never
+read into the timer, and the check fails it (``chan_out[0]`` setup 207.1 ps through the
+view, 147.1 ps flat).
+
+The results on run top-route-4 with the tile of run tile-route-2 follow.
+The sign-off figures of the top come from ``signoff run
+signoff/lbist_top.toml --only slack`` on these tile views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 26 25 25
+
+   * - level
+     - corner
+     - largest port difference
+     - view session setup (sign-off)
+     - view session hold (sign-off)
+   * - tile
+     - SS
+     - 1.3 ps
+     - 67.5 ps (71.2 ps)
+     - 40.3 ps (40.2 ps)
+   * - tile
+     - TT
+     - 1.2 ps
+     - 131.4 ps (132.3 ps)
+     - 22.3 ps (22.3 ps)
+   * - tile
+     - FF
+     - 1.2 ps
+     - 165.3 ps (165.7 ps)
+     - 12.9 ps (12.1 ps)
+   * - top
+     - SS
+     - 1.6 ps
+     - -12.1 ps (-12.1 ps)
+     - -10.9 ps (-9.3 ps)
+   * - top
+     - TT
+     - 1.5 ps
+     - 143.6 ps (143.0 ps)
+     - -28.0 ps (-28.4 ps)
+   * - top
+     - FF
+     - 1.4 ps
+     - 196.8 ps (196.7 ps)
+     - -36.3 ps (-36.5 ps)
+
+When you time the block through its views, note what a Liberty timing model
+cannot carry:
+
+* There is one clock-to-output delay for each edge, the late one. Hold at an
+  output through the view is therefore optimistic by the output's spread
+  between its early and late paths: up to 21.3 ps (SS) and 9.7 ps (FF) at the
+  tile's ``cp_out``, and up to 179.9 ps (SS) and 85.5 ps (FF) at the top's
+  ``ahb_hreadyout``.
+* The views carry no on-chip variation. Your derates scale the view's delay
+  arcs, but not its setup and hold margins, which leaves the input checks
+  about 5% of the inside path (up to 21 ps at SS on the tile) optimistic.
+* The top's view has no arc for ``core_rst_n`` and ``trst_n``. Their paths
+  are bounded by ``set_max_delay`` to registers inside the block.
+
+Paths between the top and the tiles are therefore signed off flat
+(``make flat-timing``), and hold at the block's outputs should be checked
+with the handed-off netlist and SPEF.
