@@ -39,6 +39,7 @@ step flat-timing make flat-timing
 step scan-sim-tile make scan-sim-tile
 step scan-sim-top make scan-sim-top
 step scan-defs make scan-defs
+step view-check make view-check
 step handoff-sim make handoff-sim
 step xcheck make xcheck
 
