@@ -30,7 +30,13 @@ constrained, sdc and exceptions. It misses on timing (setup -21.9 ps at SS
 in mbist, hold -21.4 ps at FF at the cluster outputs), slew at 4 and 20 pins,
 the rewired tile scan inputs and 6 undecided registers in the equivalence
 checks, and its mutation bar, as listed below and in `signoff/pending`.
-Flat timing fails with hold -27.5 ps at FF into the tiles.
+Flat timing fails with hold -27.5 ps at FF into the tiles. That sign-off
+run timed the tiles through views that had been written without their wires
+(the view sessions extracted parasitics but never read them). With the
+views rewritten from the extracted parasitics, the same database reads hold
+-36.5 ps at FF and -28.4 ps at TT (`--only slack`), and `make view-check`
+now holds every view to flat timing within 2 ps a port. The corrected tile
+views change the top's floorplan inputs, so the next `make` rebuilds the top.
 
 The RTL was frozen at commit d83962d. Three changes with their reasons from
 the top-route-3 and top-route-4 reports followed (`runs/top_setup_rtl.rst`):
