@@ -99,6 +99,11 @@ Closed:
   wrapper (AO22x2 and INVx1); not yet in a routed database.
 - Scan chain definitions of both levels, as a scan DEF and a table, from the
   routed databases (`make scan-defs`, with a fault target).
+- Hand-off views written with their extracted wires, one corner a session,
+  for SS, TT and FF, with both netlists, SPEF and every mode's SDC (`make
+  handoff`); `make view-check` times every port through each view against
+  flat within 2 ps and each view session against sign-off within 5 ps, and
+  fails on a view written without wires (`view-check-fault`).
 - The project's own checks, each with a fault target that must fail: SLVT
   share, tile utilization, plain channel width, clock skew and insertion and
   the cluster-port wiring (`make layout-checks`, all pass on top-route-4),
@@ -143,9 +148,13 @@ Open (each stands in `signoff/pending`):
   detailed route with DRT-1231 on an untouched net, and is not yet in `make
   signoff`. The earlier timing repair on a routed database (run top-route-2)
   diverged in detailed route.
-- `make top-views` and `make handoff` last ran on run top-route-3, whose
-  view sessions read hold at -81.8 ps (slow) and -42.8 ps (fast) where
-  sign-off reads it met.
+- The timing views: only one clock-to-output delay per edge and no on-chip
+  variation in their checks, so hold at the block's outputs through a view
+  is optimistic by up to 21.3 ps at SS at the tile's `cp_out`; paths between
+  the levels are signed off flat (`doc/integration.rst`, Timing views).
+  `make handoff` and `make view-check` ran on copies of the tile-route-2 and
+  top-route-4 databases in a build folder of their own, not from `make
+  signoff`.
 - Weaknesses found in the RTL while the interface was written, not fixed:
   a START written while memory BIST alone runs is answered OKAY without
   REFUSED, so a poll can show the previous session's result; a refused
