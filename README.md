@@ -60,7 +60,7 @@ run top-route-6 rebuilds the top from them.
 | strip | about 760 x 110 um, 12 um spine, plain channels at most 12 um | 743.04 x 109.35 um, spine 12.0 um, plain channels 4.536 um (`make check-channels`) | top-route-4, a5575c6 |
 | keep-out | 14 x 14 um, no cells, no M1 to M4 routing | clear, with M1 to M4 blockages | tile-w160, d73b2a7 |
 | SLVT share | at most 32% of cells | tile 14.6%, top 14.2% (routed) | `make check-slvt`, top-route-4 |
-| scan chains | 16 per level within 2%, lockup latches | tile 376 to 377 flops with 16 lockup latches; top 3,379 to 3,384 elements with 26 lockup latches (`make scan-defs`); shift simulation passes on all 32 chains | `make scan-defs` (top-route-4), `make scan-sim-top` (top-route-3) |
+| scan chains | 16 per level within 2%, lockup latches | tile 376 to 377 flops with 16 lockup latches; top 3,379 to 3,384 elements with 26 lockup latches (`make scan-defs`); shift simulation passes on all 32 chains | `make scan-defs` and `make netlist-sim` (top-route-4) |
 | clock skew | tile at most 88.9 ps; tile to top at each spine edge at most 150.8 ps (own checks) | tile 44.7 ps (SS), 24.6 ps (FF); spine edges 20.6 to 87.4 ps (SS), 20.6 to 67.5 ps (FF) | `make check-clocks`, top-route-4 |
 | flat timing across the levels | met in every mode at SS and FF | **fails**: setup -12.1 ps (lbist SS) and -21.9 ps (mbist SS); hold -27.5 ps at FF into tile 7's spine inputs, -33.2 ps at FF in shift at tile 7's cluster inputs | `make flat-timing`, top-route-4 |
 | static IR drop at the top | at most 2.0% at the workload's power | 1.87% (13.1 mV) | top-route-4, a5575c6 |
@@ -108,7 +108,7 @@ Closed:
   share, tile utilization, plain channel width, clock skew and insertion and
   the cluster-port wiring (`make layout-checks`, all pass on top-route-4),
   scan shift through every chain and the hand-off simulations (`make
-  netlist-sim`, last run on top-route-3), the four-state reset run (`make
+  netlist-sim`: scan shift on all 32 chains, March C- through the TAP, `short_group` and `one_group`, all pass on the netlists of top-route-4 and tile-route-2, zero delay), the four-state reset run (`make
   xcheck`), and flat timing in sta (`make flat-timing`, which fails).
 
 Open (each stands in `signoff/pending`):
