@@ -41,8 +41,7 @@ views change the top's floorplan inputs, so the next `make` rebuilds the top.
 The RTL was frozen at commit d83962d. Three changes with their reasons from
 the top-route-3 and top-route-4 reports followed (`runs/top_setup_rtl.rst`):
 a pipeline stage for the scheduler's golden beat, a word-address AHB-Lite
-crossing and a narrower START check. They are not yet in a routed database:
-run top-route-6 rebuilds the top from them.
+crossing and a narrower START check. They are not yet in a routed database.
 
 ## Targets and measured results
 
