@@ -1,6 +1,6 @@
 # Hold repair of the globally routed top in capture mode
 #
-# The flow repairs in lbist mode only. In capture and shift modes the test clock muxes put core_clk on
+# The balance step repairs in lbist mode only. In capture and shift modes the test clock muxes put core_clk on
 # the hclk and tck trees, whose insertion differs from the core tree's, so the paths between the
 # three trees are timed as one domain. Run top-route-2 missed hold there by 225.4 ps at SS (into the
 # reset synchroniser behind u_tap/u_crossing/core_reset_flag), with 1,637 endpoints failing in
@@ -12,10 +12,10 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set_thread_count $::env(NUM_CORES)
-read_db $::env(RESULTS_DIR)/5_1_grt_flow.odb
+read_db $::env(RESULTS_DIR)/5_1_grt_balanced.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {![grt::have_routes]} {
-  error "top grt capture: 5_1_grt_flow.odb holds no global route"
+  error "top grt capture: 5_1_grt_balanced.odb holds no global route"
 }
 estimate_parasitics -global_routing
 

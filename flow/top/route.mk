@@ -21,6 +21,9 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 30
 
 # Global route
+# The flow's step only routes. Its repair runs in the balance step after the tiles' clock columns
+# are delayed on the global route's parasitics, so that it sees the balanced tree.
+export SKIP_INCREMENTAL_REPAIR = 1
 # Detailed routing starts only when global routing leaves setup and hold within these many ps of zero.
 # Setup came out 20 to 45 ps better after detailed routing than at global route on the tile. Hold
 # misses up to 15 ps go on to the routed database, where the sign-off run measures and lists them:

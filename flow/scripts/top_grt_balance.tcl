@@ -1,0 +1,254 @@
+# Tile clock balance at global route
+#
+# The tree step fits each column's chain on placement estimates with the clock wires on M5. Routed,
+# those wires came out up to 73 ps faster, so the tiles of run top-route-4 clocked 43 to 104 ps
+# ahead of the top's mean at SS and 16 to 66 ps at FF, and hold at the cluster outputs failed. This
+# step measures the columns on the global route's parasitics at both corners, puts a buffer between
+# each column's two pins and delay cells in front of it, and then runs the flow's repair on the
+# balanced tree. The flow's own global-route step runs with SKIP_INCREMENTAL_REPAIR for that reason.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set_thread_count $::env(NUM_CORES)
+read_db $::env(RESULTS_DIR)/5_1_grt_flow.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {![grt::have_routes]} {
+  error "top grt balance: 5_1_grt_flow.odb holds no global route"
+}
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+source $::env(TOP_CTS_SDC)
+source $::env(PLATFORM_DIR)/fastroute.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Read the tile's insertion delay at each corner from its views
+proc view_insertion {path} {
+  set view [open $path]
+  set text [read $view]
+  close $view
+  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> insertion]} {
+    error "top grt balance: no max_clock_tree_path in $path"
+  }
+  return $insertion
+}
+set ::insertion [dict create slow [view_insertion $::env(TOP_TILE_SLOW_LIB)] fast [view_insertion $::env(TOP_TILE_FAST_LIB)]]
+
+# Measure each column's tiles against the top's mean register arrival
+proc pin_arrival_at {pin corner} {
+  set found [::clock_arrival::at_vertex [lindex [[lindex [get_pins $pin] 0] vertices] 0] rise 1]
+  dict for {clock corners} $found {
+    if {[dict exists $corners $corner]} {
+      return [sta::time_sta_ui [dict get $corners $corner]]
+    }
+  }
+  error "top grt balance: no $corner clock arrival at $pin"
+}
+proc column_offsets {} {
+  estimate_parasitics -global_routing
+  set offsets [dict create]
+  foreach corner {slow fast} {
+    set mean [mean_clock_arrival core_clk $corner]
+    dict set offsets mean $corner $mean
+    dict for {column tiles} $::column_tiles {
+      set total 0.0
+      foreach tile $tiles {
+        set offset [expr {[pin_arrival_at $tile/core_clk $corner] + [dict get $::insertion $corner] - $mean}]
+        dict set offsets tile $tile $corner $offset
+        set total [expr {$total + $offset}]
+      }
+      dict set offsets column $column $corner [expr {$total / [llength $tiles]}]
+    }
+  }
+  return $offsets
+}
+proc report_offsets {stage offsets} {
+  foreach corner {slow fast} {
+    set line {}
+    dict for {tile corners} [dict get $offsets tile] {
+      lappend line [format "%s %+.1f" $tile [dict get $corners $corner]]
+    }
+    set text [format "%-13s %-4s mean %.1f ps; tiles against it: %s" $stage $corner \
+      [dict get $offsets mean $corner] [join $line ", "]]
+    puts "top grt balance: $text"
+    puts $::report "  $text"
+  }
+}
+
+# Group the tiles' clock pins by the net that feeds them, one net a column
+set ::column_tiles [dict create]
+set column_nets [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "lbist_tile"} continue
+  set net [[$inst findITerm core_clk] getNet]
+  dict lappend column_nets [$net getName] [$inst findITerm core_clk]
+}
+set column 0
+dict for {net_name pins} $column_nets {
+  foreach pin $pins {
+    dict lappend ::column_tiles $column [[$pin getInst] getName]
+  }
+  incr column
+}
+
+set ::report [open $::env(REPORTS_DIR)/top_grt_balance.rpt w]
+puts $::report "Tile clock balance at global route (flow/scripts/top_grt_balance.tcl), ps"
+report_offsets "as routed" [column_offsets]
+
+# Put a buffer between each column's two pins
+# The chains' last wire gave the tile pins 117 ps of clock slew at FF (run top-route-4, flat timing),
+# and the tile's first buffer then ran about 40 ps slower than its view says.
+proc new_clock_cell {master name x y input_net output_net} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $output_net
+  return $inst
+}
+proc new_clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+set ::column_feed [dict create]
+set ::column_place [dict create]
+global_route -start_incremental
+set column 0
+dict for {net_name pins} $column_nets {
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $pins]}]
+  set y [expr {$sum_y / [llength $pins]}]
+  set pin_net [new_clock_net tile_clock_net_pins_$column]
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $pin_net
+  }
+  new_clock_cell BUFx12_ASAP7_75t_R tile_clock_pins_$column $x $y [$block findNet $net_name] $pin_net
+  dict set ::column_feed $column $net_name
+  dict set ::column_place $column [list $x $y]
+  incr column
+}
+detailed_placement
+global_route -end_incremental
+
+# Set a column's number of delay cells in front of its pin buffer
+proc set_delay_cells {column count} {
+  set block [ord::get_db_block]
+  set pin_buffer [$block findInst tile_clock_pins_$column]
+  set feed [$block findNet [dict get $::column_feed $column]]
+  set stage 1
+  while {[set cell [$block findInst tile_clock_delay_${column}_$stage]] ne "NULL"} {
+    set net [[$cell findITerm Y] getNet]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+    incr stage
+  }
+  set input_pin [$pin_buffer findITerm A]
+  $input_pin disconnect
+  lassign [dict get $::column_place $column] x y
+  set input_net $feed
+  for {set stage 1} {$stage <= $count} {incr stage} {
+    set output_net [new_clock_net tile_clock_net_delay_${column}_$stage]
+    new_clock_cell BUFx4_ASAP7_75t_R tile_clock_delay_${column}_$stage [expr {$x - 1500 * $stage}] $y \
+      $input_net $output_net
+    set input_net $output_net
+  }
+  $input_pin connect $input_net
+}
+
+# Choose the count that brings the worse corner nearest the mean
+proc best_count {slow_offset fast_offset slow_step fast_step} {
+  set best 0
+  set best_error 1e9
+  for {set count 0} {$count <= 10} {incr count} {
+    set error [expr {max(abs($slow_offset + $slow_step * $count), abs($fast_offset + $fast_step * $count))}]
+    if {$error < $best_error - 0.01} {
+      set best $count
+      set best_error $error
+    }
+  }
+  return $best
+}
+proc apply_counts {counts} {
+  global_route -start_incremental
+  dict for {column count} $counts {
+    set_delay_cells $column $count
+  }
+  detailed_placement
+  global_route -end_incremental
+}
+
+# Delay each column, first by the cell's usual delay, then by what the first round measured
+# A BUFx4 with its short wire adds about 33 ps at SS and 17 ps at FF (run top-eco-1).
+set unbalanced [column_offsets]
+report_offsets "pin buffers" $unbalanced
+set counts [dict create]
+dict for {column tiles} $::column_tiles {
+  dict set counts $column [best_count [dict get $unbalanced column $column slow] \
+    [dict get $unbalanced column $column fast] 33.0 17.0]
+}
+apply_counts $counts
+set first [column_offsets]
+report_offsets "first round" $first
+set steps [dict create]
+set recount [dict create]
+dict for {column count} $counts {
+  set slow_step 33.0
+  set fast_step 17.0
+  if {$count > 0} {
+    set slow_step [expr {([dict get $first column $column slow] - [dict get $unbalanced column $column slow]) / $count}]
+    set fast_step [expr {([dict get $first column $column fast] - [dict get $unbalanced column $column fast]) / $count}]
+  }
+  if {$slow_step <= 0 || $fast_step <= 0} {
+    error [format "top grt balance: column %d got %.1f ps at SS and %.1f ps at FF from %d delay cells" \
+      $column $slow_step $fast_step $count]
+  }
+  dict set recount $column [best_count [dict get $unbalanced column $column slow] \
+    [dict get $unbalanced column $column fast] $slow_step $fast_step]
+  set text [format "column %d: %d delay cells, %.1f ps at SS and %.1f ps at FF each; second round %d" \
+    $column $count $slow_step $fast_step [dict get $recount $column]]
+  puts "top grt balance: $text"
+  puts $::report "  $text"
+}
+if {$recount ne $counts} {
+  apply_counts $recount
+  report_offsets "second round" [column_offsets]
+}
+
+# Repair as the flow's global-route step does, on the balanced tree
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -global_routing
+set instances_before [llength [$block getInsts]]
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+set after [column_offsets]
+report_offsets "after repair" $after
+foreach corner {slow fast} {
+  set text [format "%-13s %-4s setup %7.1f, hold %7.1f" "after repair" $corner \
+    [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+  puts "top grt balance: $text"
+  puts $::report "  $text"
+}
+puts $::report "  cells added by repair [expr {[llength [$block getInsts]] - $instances_before}]"
+close $::report
+
+source flow/scripts/name_check.tcl
+check_unique_names
+write_db $::env(RESULTS_DIR)/5_1_grt_balanced.odb
