@@ -12,10 +12,10 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set_thread_count $::env(NUM_CORES)
-read_db $::env(RESULTS_DIR)/5_1_grt_balanced.odb
+read_db $::env(RESULTS_DIR)/5_1_grt_mbist.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {![grt::have_routes]} {
-  error "top grt capture: 5_1_grt_balanced.odb holds no global route"
+  error "top grt capture: 5_1_grt_mbist.odb holds no global route"
 }
 estimate_parasitics -global_routing
 
