@@ -150,11 +150,21 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final.sha $(TOP_RESULTS)/5_route.odb
 	$(call top_route_run,top_final_report.tcl,top_final_report)
 	$(call top_run,top_image.tcl,top_image_routed,slow) OR_ARGS=-gui TOP_IMAGE_STAGE=routed
 
-# Tile clock balance on the routed database, written as 5_eco.odb (a trial stage: its detailed
-# route stopped with DRT-1231 in run top-eco-1, and make signoff does not run it yet)
-.PHONY: top-eco-balance
-top-eco-balance: $(TOP_RESULTS)/5_route.odb
-	$(call top_route_run,top_eco_balance.tcl,top_eco_balance)
+# Hold repair on the routed database, a scripted ECO stage: the routed database is kept as
+# 5_route_routed.odb, and the repaired one takes its place as 5_route.odb for the final stage.
+TOP_ECO_INPUTS = flow/scripts/top_eco_hold.tcl
+$(eval $(call top_stamp,eco,$(TOP_ECO_INPUTS),$(TOP_STAMPS)/route.sha))
+
+.PHONY: top-eco
+top-eco: $(TOP_RESULTS)/5_eco.done
+
+$(TOP_RESULTS)/5_eco.done: $(TOP_STAMPS)/eco.sha $(TOP_RESULTS)/5_route.odb
+	if [ ! -f $(TOP_RESULTS)/5_route_routed.odb ] || [ $(TOP_RESULTS)/5_route.odb -nt $(TOP_RESULTS)/5_eco.done ]; then
+	  cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_routed.odb
+	fi
+	$(call top_route_run,top_eco_hold.tcl,top_eco_hold)
+	@cat $(TOP_REPORTS)/top_eco_hold.rpt
+	touch $@
 
 # Hand-off views of both levels, collected in one folder
 HANDOFF_DIR = build/handoff

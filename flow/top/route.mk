@@ -33,6 +33,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export TOP_GRT_SETUP_LIMIT = -35
 export TOP_GRT_HOLD_LIMIT = -15
 
+# Hold repair on the routed database
+export TOP_ECO_HOLD_MARGIN ?= 5
+
 # Final views
 # The tile's GDS joins the top's, and M8 and M9 get the extraction rules' resistance for the report.
 export ADDITIONAL_GDS = $(TOP_TILE_VIEWS)/lbist_tile.gds
