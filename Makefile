@@ -11,7 +11,7 @@ SIGNOFF ?= signoff
 
 help:
 	@echo "Targets: vectors vectors-check bench mutants tile-synth tile-floorplan tile-gpl tile-place"
-	@echo "         tile-abstract top-synth top-floorplan top-place early check-floorplan ci"
+	@echo "         tile-abstract top-synth top-floorplan top-place early check-floorplan check-top-floorplan ci"
 
 # Model outputs
 VECTOR_CASES := $(sort $(wildcard tests/cases/tile_*.json tests/cases/top_*.json))
@@ -77,6 +77,39 @@ check-floorplan-fault: tile-place
 
 check-floorplan-fault-gpl: tile-gpl
 	$(call floorplan_fault,$(TILE_RESULT_DIR)/3_3_place_gp.odb)
+
+# Floorplan targets of the top, on its floorplan database with the flow's routing layers
+TOP_FLOORPLAN_ODB = $(TOP_RESULTS)/2_floorplan.odb
+
+.PHONY: check-top-floorplan check-top-floorplan-fault
+
+check-top-floorplan: top-floorplan
+	@mkdir -p $(CHECKS_DIR)
+	$(checks_orfs_setup)
+	CHECK_DATABASE=$(TOP_FLOORPLAN_ODB) \
+	  CHECK_MIN_ROUTING_LAYER="$$(orfs_value $$top_config print-MIN_ROUTING_LAYER | xargs)" \
+	  CHECK_MAX_ROUTING_LAYER="$$(orfs_value $$top_config print-MAX_ROUTING_LAYER | xargs)" \
+	  $(CHECKS_OPENROAD) scripts/check_top_floorplan.tcl $(call checks_show,top_floorplan)
+
+# The damaged copy has one SRAM turned, one tile off the M4 tracks, one tile moved east and hclk on
+# the wrong edge, and the check is given M8 as the top routing layer
+check-top-floorplan-fault: top-floorplan
+	@mkdir -p $(CHECKS_DIR)
+	FAULT_IN=$(TOP_FLOORPLAN_ODB) FAULT_OUT=$(CHECKS_DIR)/top_floorplan_fault.odb \
+	  $(CHECKS_OPENROAD) tests/cases/top_floorplan_fault.tcl $(call checks_show,top_floorplan_fault_make)
+	$(call checks_expect_fail,top_floorplan_fault,CHECK_DATABASE=$(CHECKS_DIR)/top_floorplan_fault.odb \
+	  CHECK_MIN_ROUTING_LAYER=M2 CHECK_MAX_ROUTING_LAYER=M8 \
+	  $(CHECKS_OPENROAD) scripts/check_top_floorplan.tcl,^FAIL top floorplan: 9 of 12 checks failed$$)
+	for line in '^FAIL: routing layers: the flow routes signals on M2 to M8, not M2 to M7$$' \
+	  '^FAIL: tile rows: .*u_tile6 at y 0.600, not 0.576' \
+	  '^FAIL: spine channel: .*11.976 um between u_tile6 and u_tile2' \
+	  '^FAIL: plain channels: u_tile0 to u_tile1 is 12.536 um' \
+	  '^FAIL: SRAM pins: .*u_map_ram1/u_macro has its pins on the east' \
+	  '^FAIL: M4 tracks: .*u_tile6/' \
+	  '^FAIL: centre block ports: .*hclk on the south edge, not north'; do
+	  grep -qE "$$line" $(CHECKS_DIR)/top_floorplan_fault.log || { echo "top_floorplan_fault: no line $$line"; exit 1; }
+	done
+	echo "top_floorplan_fault: the turned SRAM, both moved tiles, the moved port and the routing layer are each reported"
 
 # The checks that CI runs, in one command
 .PHONY: ci

@@ -473,8 +473,11 @@ beside its own pins. The channels between neighbouring tiles are plain.
 
 A centre block about 150 um wide, between columns 1 and 2, holds the six
 SRAMs in one row (84 or 42 um tall, orientation R0 or MY only, pins facing
-the logic channels). The scheduler and broadcast root sit at mid-height, the
-AHB slave at the north edge and the TAP and top scan ports at the south edge.
+the logic channels). From the west the row holds two map macros, the two
+golden macros and the other two map macros, each pair face to face across a
+pin channel and the pairs back to back. The scheduler and broadcast root
+sit at mid-height, the AHB slave at the north edge and the TAP and top scan
+ports at the south edge.
 The core clock root is at the centre, and the top's tree balances the tiles'
 own insertion delay against its registers in the spine channel.
 
@@ -507,10 +510,13 @@ levels add, the limit is split between them.
        pad, of the pad's net
      - 2.0%
 
-M8 and M9 carry power only; the deck allows no M8 or M9 wire wider than
-2 um, so no strap is as wide as a pad. The IR sources lie on the M9 straps'
-centre lines, three along each strap of every pad, and the flow stops after
-the grid is built if any of them lies off a strap of its net.
+The router takes the top's signals on M2 to M7 (``MIN_ROUTING_LAYER`` and
+``MAX_ROUTING_LAYER`` of the top's flow settings), because M1 holds only the
+cells' own pins and the rails. M8 and M9 carry power only; the deck allows
+no M8 or M9 wire wider than 2 um, so no strap is as wide as a pad. The IR
+sources lie on the M9 straps' centre lines, three along each strap of every
+pad, and the flow stops after the grid is built if any of them lies off a
+strap of its net.
 A stock-width grid at this bump pitch and power density would drop several
 percent, so IR is run on the placed top before routing. SLVT cells are at
 most 32% of the cells at each level, and flops and clock buffers are RVT.
@@ -584,7 +590,22 @@ Tile placement grid
    0.432 um grid, which keeps the M3 and M5 tracks in step. The south row
    sits on a whole M4 pitch, at 0.576 um, and the mirrored north row at
    60.636 um, where its tracks fold onto the top's. The spine channel is then
-   12.0 um wide.
+   12.0 um wide. The die's height is rounded up to whole 0.27 um rows, which
+   leaves the north row's cluster edge 0.654 um inside the strip's edge. A
+   cluster edge may lie at most three rows (0.81 um) inside, so that the wire
+   from each cluster port onto its tile pin crosses only that margin.
+
+Centre block
+   The row of macros keeps at least 3.5 um from the tiles at both ends, each
+   pair's pin channel is at least 13.0 um wide, and the pairs stand at least
+   2.0 um apart. They are lower limits because every macro's x is rounded up
+   to the 0.054 um site grid. The pin channel holds the registers and memory
+   BIST muxes on the macros' pins. Rows stop 1.5 um short of every macro and
+   tile, so the back gaps take no cells and each end margin keeps the halos of
+   a tile and its neighbouring macro apart. Six macros, three channels, two
+   gaps and both margins need 150.3 um. Each macro sits on a whole M4 pitch,
+   as near the strip's mid-height as that allows, so that its M4 pins fall on
+   the top's tracks like the tiles' pins.
 
 Map and golden rows
    A map of 1,536 bits takes 3 rows of the four 128-bit map macros, so

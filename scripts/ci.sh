@@ -41,6 +41,9 @@ step coverage-top signoff run signoff/lbist_top.toml $placed_tile --only coverag
 step mutants-top signoff run signoff/lbist_top.toml $placed_tile --only mutants --out build/signoff/mutants-top -j 12
 step early-tile signoff run signoff/lbist_tile.toml --early build/tile/results/asap7/lbist_tile/base/3_place.odb --out build/signoff/early-tile -j 8
 step top-synth make top-synth
+step top-floorplan make top-floorplan
+step check-top-floorplan make check-top-floorplan
+step check-top-floorplan-fault make check-top-floorplan-fault
 step early-top signoff run signoff/lbist_top.toml $placed_tile --early build/top/results/asap7/lbist_top/base/1_2_yosys.v --out build/signoff/early-top -j 8
 step check-floorplan make check-floorplan
 step check-floorplan-fault make check-floorplan-fault

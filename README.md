@@ -185,7 +185,15 @@ detailed placement (which fails on an unconstrained endpoint, a constraint
 that matches nothing, an illegal macro or an unconnected supply), `signoff
 run --early` at both levels, and `scripts/check_floorplan.tcl`, which holds
 the placed tile to its floorplan and scan targets and is run once on a
-damaged copy, where it must fail.
+damaged copy, where it must fail. It also builds the top's floorplan on the
+placed tile's abstract and runs `scripts/check_top_floorplan.tcl` on it, which
+holds the tile and SRAM positions and orientations, the spine and plain
+channels, the port sides, the routing layers and the tiles' M4 pins on the
+top's tracks to the specification, and fails on a damaged copy. The top's
+floorplan and both runs of its check add about 2 minutes (116 s for the
+floorplan at 4 threads, 4 s a check), so they run in CI. The whole of `make
+ci` has not been timed again with them. The check reads no die size or end
+margin, since the specification gives those only as estimates.
 
 `make signoff` builds both levels from a clean checkout to GDS, runs the
 sign-off command at each and then the project's own checks. It takes hours
@@ -196,10 +204,7 @@ of 6.
 Both flows run at 8 threads (the tile's `NUM_CORES`, the top's `TOP_CORES`),
 since a run repeats exactly only at the same thread count; the tile takes
 about an hour and the top about two hours from synthesis to GDS on 15 cores (run top-route-3), and
-the top's full sign-off run took 103 minutes at `-j 12` (run top-route-4). The
-CI floorplan check covers the tile only; the top's floorplan (SRAM and tile
-positions, channels, pin sides, layers) is not yet held by a check of its
-own.
+the top's full sign-off run took 103 minutes at `-j 12` (run top-route-4).
 
 ## Make targets
 
@@ -212,6 +217,7 @@ own.
 | `tile-cts`, `tile-route`, `tile-final` | the tile's clock tree, routing, and fill, reports and GDS |
 | `top-synth`, `top-floorplan`, `top-place`, `top-groute-check`, `top-ir` | the top flow |
 | `check-floorplan`, `check-floorplan-fault` | the floorplan and scan check, and its run on a damaged copy |
+| `check-top-floorplan`, `check-top-floorplan-fault` | the top's floorplan check, and its run on a damaged copy |
 | `tile-views` | the routed tile's LEF, GDS, netlist and Liberty per corner, for the top |
 | `top-cts`, `top-route`, `top-final`, `top-views` | the top's clock tree, routing, GDS and views |
 | `handoff` | collects the hand-off views of both levels in `build/handoff` |
