@@ -543,11 +543,13 @@ corner's libraries loaded, and in that session:
   model is written, because the timer otherwise keeps reduced nets from the
   port budgets' arrival queries and the model comes out derated.
 
-The tile's views are written with a 150 ps edge at ``core_clk``, the middle
-of the 112 to 186 ps that the top's tree delivers to the eight tile clock
-pins. The view's arcs do not follow the slew at its clock pin, so a copy
-whose edge differs from 150 ps is off by about 0.2 ps per ps of slew
-(about 7 ps at either end). The top's views have an ideal edge at their
+The tile's views are written with the edge at ``core_clk`` that the top's
+pin buffers deliver: 30 ps at SS, 20 ps at TT and 15 ps at FF. A BUFx12
+between each column's two tile pins drives both over a short wire, so the
+edge follows the buffer's load and hardly its input. The view's arcs do not
+follow the slew at its clock pin, so a copy whose edge differs is off by
+about 0.2 ps per ps of slew. Without the pin buffers, the top's chains
+delivered 112 to 186 ps (run top-route-4). The top's views have an ideal edge at their
 clock ports.
 
 .. list-table:: Hand-off files (``build/handoff/tile`` and ``build/handoff/top``)

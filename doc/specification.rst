@@ -155,7 +155,16 @@ Clock trees
    until the tiles' own insertion delay brings their registers level with
    the mean arrival of the top's registers at SS, and a delay cell stays
    only if it brings the column nearer that target. The tree step prints
-   each tile's offset from the top's mean at SS and FF after repair. Each
+   each tile's offset from the top's mean at SS and FF after repair.
+   Routed, the chains' wires run faster than the tree step's estimate (up
+   to 73 ps in run top-route-4), so the columns are balanced again after
+   global route, on its parasitics and at both corners. A BUFx12 between
+   each column's two pins drives both tiles over a short wire, and BUFx4
+   delay cells in front of it bring the column's tiles level with the
+   top's mean. The count is the one that brings the worse of SS and FF
+   nearest the mean, first at the cell's usual 33 ps at SS and 17 ps at
+   FF, then at the delay that the first count measured. The flow's timing
+   repair runs after this step, on the balanced tree. Each
    SRAM takes its clock from the nearest ungated
    leaf of the register tree. Port budgets at both levels count from the
    mean register arrival of the built tree. A tile whose registers run

@@ -59,10 +59,13 @@ set_propagated_clock [all_clocks]
 # timer keeps the nets' reduced models from then
 read_parasitics $spef
 
-# The view is written with the edge that the top delivers to the tile clock pins: 112 to 186 ps in
-# run top-route-4, alike at every corner. The view's arcs do not follow the clock's slew, and with an
-# ideal edge they came out 22 ps early at FF, which hid a hold miss at the tile's map inputs.
-set clock_slew 150
+# The view is written with the edge that the top delivers to the tile clock pins. The view's arcs do
+# not follow the clock's slew, and with an ideal edge they came out 22 ps early at FF, which hid a hold
+# miss at the tile's map inputs. A BUFx12 at each column drives its two tile pins over a short wire
+# (about 14 fF), which the cell's tables put at 25 to 28 ps at SS, 17 to 20 ps at TT and 13 to 15 ps
+# at FF for input edges of 80 to 160 ps. In run top-route-4, without that buffer, the chains' last
+# wire delivered 112 to 186 ps.
+set clock_slew [dict get {slow 30 typ 20 fast 15} $corner]
 
 # Record the session's slack and its database, which the view check holds against sign-off, and the
 # clock edge of the view
