@@ -79,7 +79,7 @@ driven straight from a register.
    * - ``sig_data``
      - out
      - 16
-     - readout beat
+     - readout beat; 0 in every cycle in which ``sig_valid`` is low
    * - ``scan_in``
      - in
      - 16

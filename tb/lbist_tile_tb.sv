@@ -401,7 +401,7 @@ module lbist_tile_tb;
     later = {};
     foreach (beat_group[c]) if (c > t + 1) later.push_back(c);
     foreach (later[k]) begin
-      if (beat_number[later[k]] == 0) expected_readouts--;
+      if (beat_number[later[k]] == READOUT_BEATS - 1) expected_readouts--;
       inst_alive[beat_group[later[k]]] = 1'b0;
       beat_group.delete(later[k]);
       beat_number.delete(later[k]);
@@ -501,6 +501,7 @@ module lbist_tile_tb;
   int opt_reserved_op;
   int opt_abort_group;
   int opt_abort_offset;
+  bit opt_doubled_map;
 
   task automatic default_options();
     opt_clear = 1'b1;
@@ -518,6 +519,7 @@ module lbist_tile_tb;
     opt_reserved_op = 6;
     opt_abort_group = -1;
     opt_abort_offset = 0;
+    opt_doubled_map = 1'b0;
   endtask
 
   int last_end_cycle;
@@ -538,7 +540,13 @@ module lbist_tile_tb;
     end
 
     // Load map 0
-    if (opt_first_map) begin
+    if (opt_first_map && opt_doubled_map) begin
+      for (int index = 0; index < MAP_BEATS; index++) begin
+        beat_plan[cycle + 1 + 2 * index] = '{index: 5'(index), data: {$urandom, $urandom}};
+        beat_plan[cycle + 2 + 2 * index] = '{index: 5'(index), data: case_beats[index]};
+      end
+      wait_until(cycle + 2 * MAP_BEATS + 2);
+    end else if (opt_first_map) begin
       plan_map(0, 0, MAP_BEATS - 1, cycle + 1, opt_masks_first);
       wait_until(cycle + MAP_BEATS + 2);
     end
@@ -814,6 +822,8 @@ module lbist_tile_tb;
       end
     end else if (checking && sig_valid !== 1'b0) begin
       mismatch($sformatf("sig_valid: expected 0, got %b (sig_data %h)", sig_valid, sig_data));
+    end else if (checking && sig_data !== '0) begin
+      mismatch($sformatf("sig_data: expected 0 with sig_valid 0, got %h", sig_data));
     end
   end
 
@@ -923,6 +933,12 @@ module lbist_tile_tb;
     $display("session 2: an extra mask beat at t+2+L");
     run_session();
     if (!flags[STAT_MAP_OVERRUN]) mismatch("reference: MAP_OVERRUN not set by a beat at t+2+L");
+
+    load_case("tile_overrun");
+    default_options();
+    opt_doubled_map = 1'b1;
+    $display("session 3: every beat of map 0 twice in consecutive cycles, the later one from the case");
+    run_session();
   endtask
 
   task automatic test_latency();
@@ -1029,6 +1045,18 @@ module lbist_tile_tb;
     opt_clear = 1'b0;
     opt_setup = 1'b0;
     run_session();
+
+    // Reset for two cycles while a readout goes out
+    tick();
+    send_command(CMD_GROUP, {14'($urandom), 2'd1});
+    $display("cycle %0d: GROUP with no map sent", cycle);
+    wait_until(cycle + 40);
+    tick();
+    send_command(CMD_END, 16'($urandom));
+    $display("cycle %0d: END, reset low from readout beat 3", cycle);
+    wait_until(cycle + 8 + L + 2);
+    reset_tile(2);
+    wait_until(cycle + 8 + L + READOUT_BEATS + 2);
   endtask
 
   task automatic test_commands();
