@@ -409,6 +409,12 @@ The exact bit layout of maps and goldens is given in *Interface*, section SRAM
 access. Because March C- leaves every word holding its last background,
 you must write the maps and goldens again after memory BIST.
 
+A macro reads or writes only in a cycle in which its ``ce_in`` is high.
+While it is low, the address, write-enable and data pins have no specified
+value, and between streams the scheduler leaves unused rows on the address
+pins of the map macros. Nothing may depend on those pins while the macro is
+disabled, and no test checks them.
+
 Every SRAM timing and power figure rests on the platform's abstract,
 typical-only models of these macros and is an estimate.
 
@@ -749,12 +755,13 @@ You select a run with ``+test=NAME``.
    * - ``incomplete``
      - a ``GROUP`` command on an incomplete shadow map
    * - ``overrun``
-     - a mask beat before the pending mask swap
+     - a mask beat before the pending mask swap, and a map with every beat
+       sent twice in consecutive cycles
    * - ``latency``
      - the cycle of every event of a phase switch and of ``END``
    * - ``reset``
-     - a core reset in a running group, the values after it and a command in
-       the first cycle after it
+     - a core reset in a running group and during a readout, the values
+       after it and a command in the first cycle after it
    * - ``commands``
      - every command code, including the reserved ones and ``CLEAR`` in a
        running group

@@ -21,6 +21,10 @@ answered with a better test where a port can show it.
      - 30 of 30
      - 19 of 20
      - 50 s at 3 threads
+   * - tile, with the ``sig_data`` and doubled-beat checks
+     - 30 of 30
+     - 19 of 20
+     - 62 s at 4 jobs
    * - top, 6dec01d (first run)
      - passed, 4 survivors
      - 17 of 20
@@ -33,6 +37,10 @@ answered with a better test where a port can show it.
      - 25 of 30 (3 proved equal)
      - 19 of 20 (2 proved equal)
      - 1,128 s at 2 threads
+   * - top, 87307fa (RTL of *Top RTL after top-route-4*)
+     - 25 of 30 (3 proved equal)
+     - 19 of 20 (2 proved equal)
+     - 670 s at 4 jobs
 
 Survivors and their answers, as the tool printed them::
 
@@ -90,16 +98,35 @@ found for any of the six, so the top's mutation check is one short of its bar
 and stands in ``signoff/pending``; the design and the draw were left as they
 are. The tile's check still passes.
 
-Top survivors against the specification
----------------------------------------
+Top survivors at commit 87307fa
+-------------------------------
 
-The check at commit a685dc8 drew the same mutants and left the same six
-survivors (table above). They were read again against *Interface*, each for
-a stimulus at the top's ports that shows it. None was found. Five change
-only what a tile does on an input that the scheduler never sends, or pins
-that the specification gives no value for, and 101 is equivalent. No bench
-run was added for them, because a run that cannot fail on any of them only
-adds time.
+The scheduler and crossing changes of the run record *Top RTL after
+top-route-4* came after the last check, so the check was run again on the
+current RTL (``signoff run signoff/lbist_top.toml --only mutants -j 4``). It
+drew the same mutants and left the same six survivors::
+
+    OPEN  mutants      1 of 2 items passed, 670 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)
+            note: survivor 2 (all): rtl/tile/lbist_tile_seq.sv:312: u_tile4.u_seq.rst_n stuck at 1 as the condition of 'if (!rst_n) begin', in the logic of u_tile4.u_seq.sig_data
+            note: survivor 14 (all): rtl/common/lbist_clock_gate.sv:19: u_tile0.u_misr.g_slice[0].g_gate[0].u_gate.clk stuck at 1 in 'clk & enable_latched', in the logic of u_tile3.u_map.g_shadow[34].u_gate.gated_clk
+            note: survivor 25 (all): rtl/tile/lbist_tile_seq.sv:311: u_tile6.u_seq.beats_left[3] stuck at 1 (Yosys's $dff, pin Q, bit 3 of 4)
+            note: survivor 26 (all): rtl/tile/lbist_tile_map.sv:135: bit 7 of a constant inverted in 'group_bits <= '0;', in the logic of u_tile4.u_map.g_enable[7].group_bits (Yosys's $mux, pin B, bit 7 of 32)
+            note: survivor 30 (all): rtl/top/lbist_sched.sv:861: bit 3 of the value after 'if (stream_countdown == 4'd0) begin' stuck at 0, in the logic of u_sched.stream_step (Yosys's $mux, pin Y, bit 3 of 5)
+            note: survivor 101 (control): rtl/top/lbist_sched.sv:709: u_sched.first_ready inverted as the condition of 'if (first_ready) begin', in the logic of u_sched.stream_delay
+
+The command's own proofs of survivors 2, 25, 26 and 30 stopped at their CPU
+limit without a verdict.
+
+The survivors were then read for any input sequence at the top's ports with
+``scan_en`` and ``test_mode`` at 0, and not only for the sessions that the
+bench runs. Mutants 2, 14, 25 and 26 change no top output under any such
+sequence. They are equivalent at this level, so no top test can catch them,
+and they are answered in the tile bench instead (section Tile bench against
+the tile survivors). Mutant 30 changes only the address pins of a disabled
+macro (section Address pins of a disabled macro). No top bench run was added,
+because none can fail on these five, and the top bench already has the twelve
+runs that the command allows.
 
 .. list-table::
    :header-rows: 1
@@ -107,55 +134,68 @@ adds time.
 
    * - mutant
      - change
-     - why no top port shows it
+     - why no top output changes
    * - 2 (all)
      - ``u_tile4.u_seq.sig_data`` loses its reset
-     - On the tile's first reset edge in a core reset that cuts a readout
-       short, ``sig_data`` takes the next beat instead of 0, while
-       ``sig_valid`` falls to 0. The scheduler is in reset before the tile,
-       so its compare window has closed when that beat arrives, and it opens
-       again only after the first group of a new session.
+     - ``beats_left`` is still reset, so ``sig_data`` differs only on the
+       sequencer's first reset edge, where it takes the next beat instead
+       of 0. With the core reset synchronizer low from cycle e, that is
+       cycle e + 3 at the tile and cycle e + 5 at the scheduler, whose
+       compare window the reset closed in cycle e + 1. The window opens
+       again only after a group end, which needs a ``START`` that has
+       crossed and been checked, hundreds of cycles later. This holds for
+       a one-cycle reset at the synchronizer as well, since the broadcast
+       stretches the tile's reset to two cycles.
    * - 25 (all)
      - ``u_tile6.u_seq.beats_left[3]`` stuck at 1
-     - The count never reaches 1 or 0, so ``sig_valid`` stays high and the
-       status beat goes out as 0. The signature beats are unchanged. The
-       scheduler reads only status bits 2 to 0, which are 0 in every session
-       it can run (below), and reads ``sig_valid`` only inside its window.
+     - The count runs 11 to 8 and then 15 to 8 over and over, and never
+       reaches 1 or 0. The ten signature beats are unchanged,
+       ``sig_valid`` stays high outside readouts and the status beat goes
+       out as 0. The scheduler reads ``sig_valid`` and ``sig_data`` only in
+       its window and takes only the flag bits 2 to 0 from the status beat,
+       which are 0 after every input sequence (below).
    * - 26 (all)
      - reset and ``CLEAR`` set enable 231 of tile 4 instead of clearing it
-     - The enable reaches ``cp_out`` only in a group that runs on the cleared
-       map, which takes a ``GROUP`` that found the shadow map incomplete.
+     - ``cp_out`` is the enable ANDed with ``chan_next``, which is 0 while
+       ``run`` is 0, so an enable shows only in a running group. Every group
+       starts with a ``GROUP`` that finds the shadow map complete (below),
+       and that swap reloads the enable at edge t + 3, before the first
+       output cycle t + 4.
    * - 14 (all)
      - shadow gate 34 of tile 3 (low half of mask beat 17) passes its
        latched enable as the clock
-     - The half loads half a cycle early. This shows only when beat 17
-       arrives in two consecutive cycles, when it arrives in cycle t + 3 + L
-       and so is written on the edge at which the masks load, or while
-       ``scan_en`` is 1 (no functional run does that, see below). The
-       scheduler sends beats 0 to 23 once each, in order, with beat 0 at
-       t + 3 + L at the earliest.
+     - The half loads on the falling edge of the cycle in which beat 17 sits
+       in the map register, half a cycle early and with the same data. It
+       differs only when beat 17 sits there in two consecutive cycles, or
+       when the masks copy on the next rising edge (beat 17 at the tile
+       ports in cycle t + 3 + L). The scheduler sends one stream at a time
+       as beats 0 to 23 in consecutive cycles, with beat 0 at t + 3 + L at
+       the earliest. It also shows with ``scan_en`` at 1, which is not a
+       functional mode.
    * - 30 (all)
      - ``u_sched.stream_step[3]`` cleared in the cycle in which a stream
        waits
-     - ``map_func_addr`` moves for one cycle while ``map_func_ce`` is 0.
-       *Interface* states no value for the address pins of a disabled macro,
-       and the bench cannot see them, so the mutant is not observable under
-       the specification.
+     - The map macros' address pins move for one cycle while the macros are
+       disabled (section Address pins of a disabled macro).
    * - 101 (control)
      - ``first_ready`` inverted for ``stream_delay`` in ``SESSION_FIRST``
      - Equivalent (argument below).
 
-A tile reports a status flag only after an input that no session sends. The
-scheduler sends ``CLEAR``, ``SEED_LO``, ``SEED_HI``, ``SHIFT_LEN``,
-``GROUP`` and ``END`` and never a reserved code, so ``CMD_ERROR`` stays 0.
-It streams all 24 beats of map 0 before the first ``GROUP`` (``first_ready``
-waits for the stream) and every later map inside the group before it, which
-the refusal of groups under ``GROUP_MIN_CYCLES`` guarantees and an RTL
-assertion checks at every group end, so ``MAP_INCOMPLETE`` stays 0. Each
-later stream starts ``STREAM_WAIT`` + 1 cycles after its ``GROUP``, so its
-mask beats come after the overrun window and ``MAP_OVERRUN`` stays 0. Note
+No input sequence at the top sets a tile's status flag. The scheduler's
+command codes are 0 to 5, never a reserved one, so ``CMD_ERROR`` stays 0.
+The command's proof agrees, since it replaced mutant 28 (the reserved-code
+decode of tile 5 stuck at 0) as equivalent. The scheduler streams all 24
+beats of map 0 before the first ``GROUP`` (``first_ready`` waits for the
+stream) and every later map inside the group before it, which the refusal of
+groups under ``GROUP_MIN_CYCLES`` guarantees and an RTL assertion checks at
+every group end, so ``MAP_INCOMPLETE`` stays 0. A core reset resets the
+scheduler and all tiles together, and a beat still in the broadcast stages is
+dropped by the tile's pin register, which takes the port reset. Each later
+stream starts ``STREAM_WAIT`` + 1 cycles after its ``GROUP``, so its first
+beat reaches the tile ports in cycle t + 3 + L and its first mask beat eight
+cycles later, after the overrun window, and ``MAP_OVERRUN`` stays 0. Note
 that ``MAP_ERROR`` in ``STATUS`` and the flag branch of the top's compare are
-therefore reached by no top session. The tile bench covers the flags (runs
+therefore reached by no top input. The tile bench covers the flags (runs
 ``incomplete``, ``overrun`` and ``commands``).
 
 Mutant 101 is equivalent. ``stream_delay`` is read only on an edge on which
@@ -171,6 +211,95 @@ that first cycle and takes the 0 written by ``SESSION_SETUP`` in both. With
 one group neither writes ``stream_delay`` in ``SESSION_FIRST``.
 ``stream_countdown`` is therefore equal on every edge, and nothing else reads
 ``stream_delay``.
+
+Address pins of a disabled macro
+--------------------------------
+
+Mutant 30 leaves every macro read as it is, with the same row in the same
+cycle. It changes what the four map macros' address pins hold in the one
+cycle in which a later stream waits. A probe on the macro pins, in a scratch
+build of the check's own mutated netlist that is not kept, showed on the
+``same_phase`` run that the design moves those pins while ``ce_in`` is 0 as
+well:
+
+.. list-table::
+   :header-rows: 1
+
+   * - address pins, stream of map g (g from 1)
+     - design
+     - mutant 30
+   * - after the last read of map g - 1
+     - row 3g
+     - row 3g
+   * - after the request of map g
+     - row 3g + 3
+     - row 3g + 3
+   * - one cycle later, while the stream waits
+     - row 3g + 3
+     - row 3g + 2
+   * - first read of map g (``ce_in`` 1)
+     - row 3g
+     - row 3g
+
+The specification gave no value for these pins, and a production block
+should not give one. Every read and write of the kit's macros is qualified by
+``ce_in``, the design already drives unused rows there at every stream, and
+holding them would need an enable on every address register for no function.
+SRAM power is taken as a fixed figure per macro, so the one extra toggle per
+map does not move it. *Specification*, section Memories, now says that the
+address and data pins of a disabled macro are free. Note also that the
+command's bench may not reach inside ``dut``, so a bench check on those pins
+could not be written even where a value is stated. The command sets aside a
+survivor that changes only a RAM's pins while idle, but its analysis of
+mutant 30 did not finish, so 30 stays a counted survivor.
+
+Tile bench against the tile survivors
+-------------------------------------
+
+Survivors 2, 14, 25 and 26 were written into a scratch copy of the tile RTL,
+one at a time and without the RTL assertions, and the tile bench ran all nine
+of its runs on each. Before the additions below it caught only two of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant, as a tile mutant
+     - tile bench before
+     - tile bench after
+   * - 2, ``sig_data`` loses its reset
+     - passes every run
+     - ``reset`` fails
+   * - 14, shadow gate 34 clocked by its latched enable
+     - passes every run
+     - ``overrun`` fails
+   * - 25, ``beats_left[3]`` stuck at 1
+     - every run fails
+     - every run fails
+   * - 26, enable 231 set by reset and ``CLEAR``
+     - ``reset`` and ``commands`` fail
+     - ``reset`` and ``commands`` fail
+
+The tile bench now checks that ``sig_data`` is 0 in every cycle in which
+``sig_valid`` is low, which *Interface* now states and the RTL already did.
+Its ``reset`` run ends with a two-cycle reset from the fourth beat of a
+readout, and a readout cut short that way is no longer counted as expected.
+Its ``overrun`` run has a third session in which every beat of map 0 comes
+twice in consecutive cycles, random data first, so the later beat must be the
+one that is swapped in (*Interface*, section Where requests meet). This
+covers every shadow gate. The new checks failed on the mutants as they must,
+in the ``reset`` run on mutant 2 and in the ``overrun`` run on mutant 14::
+
+    BENCH FAIL: 1 mismatches, first at cycle 924 sig_data: expected 0 with sig_valid 0, got a24f
+    BENCH FAIL: 2 mismatches, first at cycle 738 sig_data signature of case group 0: expected 544fb8629ce1f15d23897f2743c92ad722082ce6, got 421756d6c3a41efd2bb58f19cc0785709c8d922f
+
+The unchanged design passed all nine runs, and again from three random starts
+(``+verilator+rand+reset+2``).
+
+The top's check therefore stays one short of its bar and its row stays in
+``signoff/pending``. The design, the draw and the top bench are unchanged.
+The top bench passed in that state (``--only lock,design,bench``), with its
+runs taking 45 s in all, above the command's guide of 40 s, while a tile route
+ran on 8 threads beside it.
 
 Scan enable in functional runs
 ------------------------------

@@ -130,8 +130,10 @@ Open (each stands in `signoff/pending`):
     stands in), and the RTL proof leaves 6 registers undecided. The RTL
     changes of `runs/top_setup_rtl.rst` prove every register on the
     synthesized netlist, but have not been through a routed run yet;
-  - its mutation bar (25 of 30; `runs/mutants.rst` reads each survivor
-    against the interface and shows one equivalent).
+  - its mutation bar (25 of 30, measured again on the current RTL;
+    `runs/mutants.rst` shows four survivors equivalent at the top's ports
+    and caught by the tile bench, and the fifth moving only a disabled
+    macro's address pins).
 - Flat timing in sta fails in every mode: hold -27.5 ps at FF from the
   broadcast registers into tile 7, whose clock arrives through wire-heavy
   chain stages with 117 ps of slew at FF.
