@@ -4,8 +4,8 @@
 # those wires came out up to 73 ps faster, so the tiles of run top-route-4 clocked 43 to 104 ps
 # ahead of the top's mean at SS and 16 to 66 ps at FF, and hold at the cluster outputs failed. This
 # step measures the columns on the global route's parasitics at both corners, puts a buffer between
-# each column's two pins and delay cells in front of it, and then runs the flow's repair on the
-# balanced tree. The flow's own global-route step runs with SKIP_INCREMENTAL_REPAIR for that reason.
+# each column's two pins and delay cells in front of it, holds the top's own tree back at the root
+# where a column still arrives late, and then runs the flow's repair on the balanced tree. The flow's own global-route step runs with SKIP_INCREMENTAL_REPAIR for that reason.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -163,21 +163,99 @@ proc set_delay_cells {column count} {
   $input_pin connect $input_net
 }
 
-# Choose the count that brings the worse corner nearest the mean
-proc best_count {slow_offset fast_offset slow_step fast_step} {
+# Find the root buffer and each column's chain head on its output net
+# Each chain is followed up from its column to the buffer that the core_clk port drives.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+proc chain_head {feed_name} {
+  set net [[ord::get_db_block] findNet $feed_name]
+  set head ""
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      error "top grt balance: no driver on [$net getName]"
+    }
+    set input_net [[$driver findITerm A] getNet]
+    if {[net_driver $input_net] eq ""} {
+      if {[$input_net getName] ne "core_clk" || $head eq ""} {
+        error "top grt balance: the chain from $feed_name starts at [$input_net getName]"
+      }
+      return [list $driver $net $head]
+    }
+    set head [$driver getName]
+    set net $input_net
+  }
+  error "top grt balance: no way from $feed_name to the root net"
+}
+set ::chain_heads {}
+set root_names {}
+dict for {column feed} $::column_feed {
+  lassign [chain_head $feed] ::root_buffer ::root_net head
+  lappend ::chain_heads $head
+  lappend root_names [$::root_net getName]
+}
+if {[llength [lsort -unique $root_names]] != 1} {
+  error "top grt balance: the chains start at [lsort -unique $root_names], not at one root net"
+}
+puts "top grt balance: root buffer [$::root_buffer getName], root net [$::root_net getName], chain heads $::chain_heads"
+
+# Delay everything on the root net but the tile chains
+# A column that arrives late cannot be sped up here, so the top's own tree is held back instead, and
+# every column then takes delay cells to meet it.
+proc set_root_delay {count} {
+  if {$count == 0} {
+    return
+  }
+  set moved {}
+  foreach iterm [$::root_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[[$iterm getInst] getName] in $::chain_heads} continue
+    lappend moved $iterm
+  }
+  set tree_net [new_clock_net top_clock_net_root_tree]
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $tree_net
+  }
+  lassign [$::root_buffer getLocation] x y
+  set input_net $::root_net
+  for {set stage 1} {$stage <= $count} {incr stage} {
+    if {$stage == $count} {
+      set output_net $tree_net
+    } else {
+      set output_net [new_clock_net top_clock_net_root_delay_$stage]
+    }
+    new_clock_cell BUFx4_ASAP7_75t_R top_clock_root_delay_$stage [expr {$x - 1500 * $stage}] $y \
+      $input_net $output_net
+    set input_net $output_net
+  }
+  set text "[llength $moved] sinks of the root net behind $count delay cells"
+  puts "top grt balance: $text"
+  puts $::report "  $text"
+}
+
+# Choose the shift in delay cells that brings the worse corner nearest the mean
+proc best_shift {slow_offset fast_offset low high} {
   set best 0
   set best_error 1e9
-  for {set count 0} {$count <= 10} {incr count} {
-    set error [expr {max(abs($slow_offset + $slow_step * $count), abs($fast_offset + $fast_step * $count))}]
+  for {set shift $low} {$shift <= $high} {incr shift} {
+    set error [expr {max(abs($slow_offset + 33.0 * $shift), abs($fast_offset + 17.0 * $shift))}]
     if {$error < $best_error - 0.01} {
-      set best $count
+      set best $shift
       set best_error $error
     }
   }
   return $best
 }
-proc apply_counts {counts} {
+proc apply_counts {counts root_count} {
   global_route -start_incremental
+  set_root_delay $root_count
   dict for {column count} $counts {
     set_delay_cells $column $count
   }
@@ -185,40 +263,35 @@ proc apply_counts {counts} {
   global_route -end_incremental
 }
 
-# Delay each column, first by the cell's usual delay, then by what the first round measured
-# A BUFx4 with its short wire adds about 33 ps at SS and 17 ps at FF (run top-eco-1).
+# Delay each column by the cells that its offsets ask for, and the top's tree by the most that a
+# late column asks to be sped up
+# A BUFx4 with its short wire adds about 33 ps at SS and 17 ps at FF (run top-eco-1). A second round
+# corrects each column on its measured residual.
 set unbalanced [column_offsets]
 report_offsets "pin buffers" $unbalanced
-set counts [dict create]
+set shifts [dict create]
 dict for {column tiles} $::column_tiles {
-  dict set counts $column [best_count [dict get $unbalanced column $column slow] \
-    [dict get $unbalanced column $column fast] 33.0 17.0]
+  dict set shifts $column [best_shift [dict get $unbalanced column $column slow] \
+    [dict get $unbalanced column $column fast] -6 10]
 }
-apply_counts $counts
+set root_count [expr {max(0, -min(0, [tcl::mathfunc::min {*}[dict values $shifts]]))}]
+set counts [dict map {column shift} $shifts {expr {$shift + $root_count}}]
+set text "first round: root delay $root_count cells, column cells [dict values $counts]"
+puts "top grt balance: $text"
+puts $::report "  $text"
+apply_counts $counts $root_count
 set first [column_offsets]
 report_offsets "first round" $first
-set steps [dict create]
 set recount [dict create]
 dict for {column count} $counts {
-  set slow_step 33.0
-  set fast_step 17.0
-  if {$count > 0} {
-    set slow_step [expr {([dict get $first column $column slow] - [dict get $unbalanced column $column slow]) / $count}]
-    set fast_step [expr {([dict get $first column $column fast] - [dict get $unbalanced column $column fast]) / $count}]
-  }
-  if {$slow_step <= 0 || $fast_step <= 0} {
-    error [format "top grt balance: column %d got %.1f ps at SS and %.1f ps at FF from %d delay cells" \
-      $column $slow_step $fast_step $count]
-  }
-  dict set recount $column [best_count [dict get $unbalanced column $column slow] \
-    [dict get $unbalanced column $column fast] $slow_step $fast_step]
-  set text [format "column %d: %d delay cells, %.1f ps at SS and %.1f ps at FF each; second round %d" \
-    $column $count $slow_step $fast_step [dict get $recount $column]]
-  puts "top grt balance: $text"
-  puts $::report "  $text"
+  dict set recount $column [expr {$count + [best_shift [dict get $first column $column slow] \
+    [dict get $first column $column fast] [expr {-$count}] 5]}]
 }
 if {$recount ne $counts} {
-  apply_counts $recount
+  set text "second round: column cells [dict values $recount]"
+  puts "top grt balance: $text"
+  puts $::report "  $text"
+  apply_counts $recount 0
   report_offsets "second round" [column_offsets]
 }
 
