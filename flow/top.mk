@@ -105,11 +105,15 @@ top-tile-interim:
 	$(call top_run,top_tile_interim.tcl,top_tile_interim_fast,fast) TOP_TILE_CORNER=fast
 
 # Clock tree, routing and GDS of the strip (outside CI)
-TOP_ROUTE_ORFS = $(TOP_ORFS) DESIGN_CONFIG=flow/top/route.mk
+# The route stages read the top's own layer capacities in place of the platform's (the floorplan
+# keeps the platform's, which placement reads).
+TOP_GRT_LAYERS = flow/scripts/top_grt_layers.tcl
+TOP_ROUTE_ORFS = $(TOP_ORFS) DESIGN_CONFIG=flow/top/route.mk FASTROUTE_TCL=$(TOP_GRT_LAYERS) \
+  PRE_GLOBAL_ROUTE_TCL=$(TOP_GRT_LAYERS)
 top_route_run = $(TOP_ROUTE_ORFS) run RUN_SCRIPT=flow/scripts/$(1) RUN_LOG_NAME_STEM=$(2)
 
 TOP_CTS_INPUTS = flow/top/route.mk flow/scripts/top_cts_pre.tcl flow/scripts/top_cts.tcl flow/scripts/name_check.tcl
-TOP_ROUTE_INPUTS = flow/scripts/top_grt_balance.tcl flow/scripts/top_grt_mbist.tcl flow/scripts/top_grt_capture.tcl flow/scripts/top_route_check.tcl
+TOP_ROUTE_INPUTS = $(TOP_GRT_LAYERS) flow/scripts/top_grt_balance.tcl flow/scripts/top_grt_mbist.tcl flow/scripts/top_grt_capture.tcl flow/scripts/top_route_check.tcl
 TOP_FINAL_INPUTS = flow/scripts/top_final_pre.tcl flow/scripts/top_final_report.tcl $(TOP_TILE_VIEWS)/lbist_tile.gds
 
 $(eval $(call top_stamp,cts,$(TOP_CTS_INPUTS),$(TOP_STAMPS)/place.sha))

@@ -18,7 +18,7 @@ if {![grt::have_routes]} {
 estimate_parasitics -global_routing
 set ::clock_tree_built 1
 source $::env(TOP_CTS_SDC)
-source $::env(PLATFORM_DIR)/fastroute.tcl
+source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

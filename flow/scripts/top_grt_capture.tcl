@@ -42,7 +42,7 @@ proc capture_slack {stage} {
 }
 capture_slack "before"
 
-source $::env(PLATFORM_DIR)/fastroute.tcl
+source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 set instances_before [llength [[ord::get_db_block] getInsts]]
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]

@@ -32,7 +32,7 @@ proc mbist_slack {stage} {
 mbist_slack "before"
 
 # Repair setup only, and route the changed nets again
-source $::env(PLATFORM_DIR)/fastroute.tcl
+source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 set instances_before [llength [[ord::get_db_block] getInsts]]
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
