@@ -113,7 +113,7 @@ TOP_ROUTE_ORFS = $(TOP_ORFS) DESIGN_CONFIG=flow/top/route.mk FASTROUTE_TCL=$(TOP
 top_route_run = $(TOP_ROUTE_ORFS) run RUN_SCRIPT=flow/scripts/$(1) RUN_LOG_NAME_STEM=$(2)
 
 TOP_CTS_INPUTS = flow/top/route.mk flow/scripts/top_cts_pre.tcl flow/scripts/top_cts.tcl flow/scripts/name_check.tcl
-TOP_ROUTE_INPUTS = $(TOP_GRT_LAYERS) flow/scripts/top_grt_balance.tcl flow/scripts/top_grt_mbist.tcl flow/scripts/top_grt_capture.tcl flow/scripts/top_route_check.tcl
+TOP_ROUTE_INPUTS = $(TOP_GRT_LAYERS) flow/scripts/top_grt_balance.tcl flow/scripts/top_grt_repair.tcl flow/scripts/top_grt_mbist.tcl flow/scripts/top_grt_capture.tcl flow/scripts/top_route_check.tcl
 TOP_FINAL_INPUTS = flow/scripts/top_final_pre.tcl flow/scripts/top_final_report.tcl $(TOP_TILE_VIEWS)/lbist_tile.gds
 
 $(eval $(call top_stamp,cts,$(TOP_CTS_INPUTS),$(TOP_STAMPS)/place.sha))
@@ -139,6 +139,8 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.sha $(TOP_RESULTS)/4_cts.odb
 	mv $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt_flow.odb
 	$(call top_route_run,top_grt_balance.tcl,top_grt_balance)
 	@cat $(TOP_REPORTS)/top_grt_balance.rpt
+	$(call top_route_run,top_grt_repair.tcl,top_grt_repair)
+	@cat $(TOP_REPORTS)/top_grt_repair.rpt
 	$(call top_route_run,top_grt_mbist.tcl,top_grt_mbist)
 	@cat $(TOP_REPORTS)/top_grt_mbist.rpt
 	$(call top_route_run,top_grt_capture.tcl,top_grt_capture)

@@ -5,7 +5,9 @@
 # ahead of the top's mean at SS and 16 to 66 ps at FF, and hold at the cluster outputs failed. This
 # step measures the columns on the global route's parasitics at both corners, puts a buffer between
 # each column's two pins and delay cells in front of it, holds the top's own tree back at the root
-# where a column still arrives late, and then runs the flow's repair on the balanced tree. The flow's own global-route step runs with SKIP_INCREMENTAL_REPAIR for that reason.
+# where a column still arrives late. The flow's repair then runs on the balanced tree in a session
+# of its own (top_grt_repair.tcl), since repair_design stopped here with EST-0104 after the
+# incremental routes. The flow's own global-route step runs with SKIP_INCREMENTAL_REPAIR for that reason.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -295,31 +297,6 @@ if {$recount ne $counts} {
   report_offsets "second round" [column_offsets]
 }
 
-# Repair as the flow's global-route step does, on the balanced tree
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-set_dont_use $::env(DONT_USE_CELLS)
-estimate_parasitics -global_routing
-set instances_before [llength [$block getInsts]]
-repair_design_helper
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-repair_timing_helper
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-check_placement -verbose
-set after [column_offsets]
-report_offsets "after repair" $after
-foreach corner {slow fast} {
-  set text [format "%-13s %-4s setup %7.1f, hold %7.1f" "after repair" $corner \
-    [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
-  puts "top grt balance: $text"
-  puts $::report "  $text"
-}
-puts $::report "  cells added by repair [expr {[llength [$block getInsts]] - $instances_before}]"
 close $::report
 
 source flow/scripts/name_check.tcl

@@ -8,10 +8,10 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set_thread_count $::env(NUM_CORES)
-read_db $::env(RESULTS_DIR)/5_1_grt_balanced.odb
+read_db $::env(RESULTS_DIR)/5_1_grt_repaired.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {![grt::have_routes]} {
-  error "top grt mbist: 5_1_grt_balanced.odb holds no global route"
+  error "top grt mbist: 5_1_grt_repaired.odb holds no global route"
 }
 estimate_parasitics -global_routing
 set ::clock_tree_built 1
