@@ -163,8 +163,12 @@ Clock trees
    delay cells in front of it bring the column's tiles level with the
    top's mean. The count is the one that brings the worse of SS and FF
    nearest the mean, first at the cell's usual 33 ps at SS and 17 ps at
-   FF, then at the delay that the first count measured. The flow's timing
-   repair runs after this step, on the balanced tree. Each
+   FF, then on the residual that the first count left. A column that still
+   arrives late cannot be sped up there, so the top's own tree is then held
+   back: every sink of the root net but the chains goes behind BUFx4 delay
+   cells, as many as the latest column asks for, and the other columns
+   take more cells to meet the later mean. The flow's timing repair runs
+   after this step, on the balanced tree. Each
    SRAM takes its clock from the nearest ungated
    leaf of the register tree. Port budgets at both levels count from the
    mean register arrival of the built tree. A tile whose registers run

@@ -47,7 +47,54 @@ The tree step, on placement estimates::
     top cts: at slow the registers' mean is 543.5 ps; tile registers against it: u_tile0 +26.7, u_tile1 -14.0, u_tile2 -9.2, u_tile3 +94.1
     top cts: at fast the registers' mean is 297.5 ps; tile registers against it: u_tile0 +43.8, u_tile1 +2.3, u_tile2 +12.9, u_tile3 +84.1
 
-The end columns run behind the top's mean, the east one by 94 ps at SS,
-because the root buffer stands 344 um from that column and 246 um from the
-west one, and the chains' wires scale by about 0.9 from SS to FF, where the
-top's tree scales by 0.55.
+The end columns run behind the top's mean, the east one by 94 ps at SS and
+84 ps at FF, because the root buffer stands 344 um from that column and
+246 um from the west one. The tree step can only delay a chain.
+
+The first global route with the platform's 25% layer adjustment did not
+converge: about 21 gcells at the spine's entry into the centre block (x 290
+to 300 um, y 40 to 60 um) overflowed by 1 or 2 tracks, and the router ran
+30 rounds for each clock net whose non-default rule it took off, one net at
+a time. The run was stopped there. A global route of the same database
+with M6 and M7 at 12% (where M7 carried 6% of its tracks) finished with no
+overflow, so ``flow/scripts/top_grt_layers.tcl`` now sets that for the route
+stages::
+
+    25% everywhere:      M4 10, M5 8, M6 43, M7 1 overflow (62), 24 rules taken off (5 rounds a rule)
+    12% on M6 and M7:    0 overflow, 1 rule taken off, 62 s
+
+The balance step then read (``top_grt_balance.rpt``, ps against the top's
+mean)::
+
+    as routed     slow mean 588.2 ps; u_tile0 +14.5, u_tile1 -60.6, u_tile2 -67.5, u_tile3 +34.2
+    as routed     fast mean 326.3 ps; u_tile0 +35.1, u_tile1 -31.8, u_tile2 -36.7, u_tile3 +32.1
+    pin buffers   slow mean 588.2 ps; u_tile0 +59.0, u_tile1 -38.0, u_tile2 -26.1, u_tile3 +92.9
+    pin buffers   fast mean 326.3 ps; u_tile0 +51.6, u_tile1 -31.9, u_tile2 -17.4, u_tile3 +65.0
+    first round: root delay 3 cells, column cells 1 4 4 0
+    first round   slow mean 704.1 ps; u_tile0 -42.3, u_tile1 -37.9, u_tile2 -27.5, u_tile3 -43.0
+    first round   fast mean 383.7 ps; u_tile0  +2.6, u_tile1 -28.3, u_tile2 -14.9, u_tile3  -1.3
+    second round: column cells 2 5 5 1
+    second round  slow mean 704.1 ps; u_tile0  -8.0, u_tile1  -4.2, u_tile2  +6.1, u_tile3 -10.0
+    second round  fast mean 383.7 ps; u_tile0 +20.2, u_tile1 -11.0, u_tile2  +2.3, u_tile3 +14.7
+
+(tiles 4 to 7 equal tiles 0 to 3 within 0.6 ps). So the columns now lie
+within 10 ps of the mean at SS and within 20 ps at FF, against 43 to 104 ps
+and 16 to 66 ps in run top-route-4. The rest is the difference in scaling:
+the chains and the pin buffers, fed by long wires, slow less from FF to SS
+than the BUFx4 cells that balance them. The pin buffers added 22 to 59 ps
+at SS, since a BUFx12 switching off a chain wire's slow edge is slow. The
+root delay lifted the top's mean insertion from 588.2 to 704.1 ps at SS.
+
+The first session of the balance step stopped in ``repair_design`` with
+EST-0104 (inconsistent parasitics state) after its incremental routes. The
+repair now runs in a session of its own (``top_grt_repair.tcl``). The
+repairs at global route::
+
+    lbist repair   before  slow setup -120.3, hold -28.7;  fast hold -48.5
+                   after   slow setup  +30.3, hold +13.6;  fast hold -14.2 (949 cells)
+    mbist setup    before  slow setup  -40.2;  after +30.3 (2 cells)
+    capture hold   before  slow hold -7.2, fast hold -36.4;  after +13.6 and +9.9 (138 cells)
+    route check    overflow 0; slow setup +30.3, hold +13.6; fast setup +191.4, hold -1.7
+
+The mbist-mode repair found 40.2 ps of setup that the lbist repair cannot
+see, as expected from run top-route-4.
