@@ -158,3 +158,14 @@ Runs
      - 699 violations after 2 iterations
      - not read
      - top_eco_1.rst
+   * - top-route-6
+     - top and tile
+     - 7a1c88c to dfcc4d5, from an empty build folder
+     - tile rebuilt (SIGNOFF PASS again); top routed at global route with the tile column balance, ROUTE6_STATE
+     - +30.3 (global route, SS)
+     - 0 (global route)
+     - +13.6 (SS), -1.7 (FF) at global route
+     - 0 (with M6 and M7 at 12%; the first global route at 25% did not converge and was stopped)
+     - ROUTE6_DRC
+     - not read
+     - top_route_6.rst

@@ -1,7 +1,7 @@
 Run top-route-6: tile columns balanced at global route
 ======================================================
 
-Commit 7a1c88c to d0c0000, from an empty build folder: the tile rebuilt
+Commits 7a1c88c (tile views) to dfcc4d5 (route stage), from an empty build folder: the tile rebuilt
 (tile-route-2's figures again), its views written at the pin buffers' edge,
 and the top from synthesis to GDS with the RTL changes of
 ``runs/top_setup_rtl.rst`` and the RVT test clock muxes.

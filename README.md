@@ -30,18 +30,24 @@ constrained, sdc and exceptions. It misses on timing (setup -21.9 ps at SS
 in mbist, hold -21.4 ps at FF at the cluster outputs), slew at 4 and 20 pins,
 the rewired tile scan inputs and 6 undecided registers in the equivalence
 checks, and its mutation bar, as listed below and in `signoff/pending`.
-Flat timing fails with hold -27.5 ps at FF into the tiles. That sign-off
-run timed the tiles through views that had been written without their wires
-(the view sessions extracted parasitics but never read them). With the
-views rewritten from the extracted parasitics, the same database reads hold
--36.5 ps at FF and -28.4 ps at TT (`--only slack`), and `make view-check`
-now holds every view to flat timing within 2 ps a port. The corrected tile
-views change the top's floorplan inputs, so the next `make` rebuilds the top.
+Flat timing fails with hold -27.5 ps at FF into the tiles. Those figures
+come from top-route-4, whose tile views had been written without their wires
+and whose tile columns ran 43 to 104 ps ahead of the top's mean at SS once
+routed.
+
+Run top-route-6 rebuilt both levels from an empty build folder with the RTL
+changes of `runs/top_setup_rtl.rst`, the RVT test clock muxes, tile views
+written at the edge that the top's new pin buffers deliver, and a balance
+step after global route that puts the tile columns within 10 ps of the top's
+mean at SS and 20 ps at FF (`runs/top_route_6.rst`). Its global route passed
+the route check with no overflow, setup +30.3 ps at SS and hold -1.7 ps at
+FF. ROUTED_STATE_LINE
 
 The RTL was frozen at commit d83962d. Three changes with their reasons from
 the top-route-3 and top-route-4 reports followed (`runs/top_setup_rtl.rst`):
 a pipeline stage for the scheduler's golden beat, a word-address AHB-Lite
-crossing and a narrower START check. They are not yet in a routed database.
+crossing and a narrower START check. Run top-route-6 is the first to route
+them.
 
 ## Targets and measured results
 
@@ -137,18 +143,19 @@ Open (each stands in `signoff/pending`):
 - Flat timing in sta fails in every mode: hold -27.5 ps at FF from the
   broadcast registers into tile 7, whose clock arrives through wire-heavy
   chain stages with 117 ps of slew at FF.
-- The clock balance between the levels. Branches from the register tree
-  (run top-route-5) failed at global route and were not kept; the chains
-  stay. The tile's cluster-port budgets that would absorb the measured
-  offset (review finding C1) need a new tile run.
-- On the routed top-route-4 database the tiles' registers lie 43 to 104 ps
-  ahead of the top's mean at SS and 16 to 66 ps at FF, because the tree
-  step fits the chains on placement estimates (`runs/top_route_4.rst`). A
-  scripted ECO stage that adds a pin buffer and delay cells per column on
-  the routed database (`make top-eco-balance`, run top-eco-1) stopped in
-  detailed route with DRT-1231 on an untouched net, and is not yet in `make
-  signoff`. The earlier timing repair on a routed database (run top-route-2)
-  diverged in detailed route.
+- The clock balance between the levels. The balance step after global
+  route (run top-route-6) leaves the tile columns within 10 ps of the top's
+  mean at SS and 20 ps at FF, but it holds the top's whole tree back by
+  116 ps at SS to meet the east column, whose chain runs 344 um from a root
+  that stands west of the strip's centre. The residual at FF comes from the
+  chains and pin buffers scaling less from FF to SS than the BUFx4 cells that
+  balance them. The tile's cluster-port budgets that would absorb the
+  measured offset (review finding C1) need a new tile run.
+- The hold ECO on the routed database (`make top-eco`, `flow/scripts/top_eco_hold.tcl`)
+  is written, with DRT-1231 handled by rerouting the named net, but has not
+  run, and `make signoff` does not call it. The earlier trial on a routed
+  database stopped with DRT-1231 (run top-eco-1), and the repair of run
+  top-route-2 diverged in detailed route.
 - The timing views: only one clock-to-output delay per edge and no on-chip
   variation in their checks, so hold at the block's outputs through a view
   is optimistic by up to 21.3 ps at SS at the tile's `cp_out`; paths between
@@ -221,7 +228,8 @@ the top's full sign-off run took 103 minutes at `-j 12` (run top-route-4).
 | `check-floorplan`, `check-floorplan-fault` | the floorplan and scan check, and its run on a damaged copy |
 | `check-top-floorplan`, `check-top-floorplan-fault` | the top's floorplan check, and its run on a damaged copy |
 | `tile-views` | the routed tile's LEF, GDS, netlist and Liberty per corner, for the top |
-| `top-cts`, `top-route`, `top-final`, `top-views` | the top's clock tree, routing, GDS and views |
+| `top-cts`, `top-route`, `top-final`, `top-views` | the top's clock tree, routing (global route, the tile column balance, repairs in lbist, mbist and capture modes, detailed route), GDS and views |
+| `top-eco` | the hold repair on the routed top, as a stage of its own (written, not yet run) |
 | `handoff` | collects the hand-off views of both levels in `build/handoff` |
 | `layout-checks`, `flat-timing`, `netlist-sim`, `xcheck` | the project's own checks, each with a `-fault` target; `layout-checks` includes `check-cluster-ports` |
 | `scan-defs` | the scan DEF and chain table of each level from its routed database, with `scan-defs-fault` |
