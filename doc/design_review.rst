@@ -249,7 +249,10 @@ built in run top-route-5 with the fixes marked there, and failed at global
 route: the end columns still hang on long stages from the root, and their
 tiles' cluster outputs missed hold by 69.2 ps. The tree keeps its chains for
 now (*Specification*, section Tile clock branches), and C1, C3, C8 and C12
-apply to them as well.
+apply to them as well. Following C3, the chains are now balanced after
+global route on the offsets measured at both corners (run top-route-6:
+within 10 ps of the top's mean at SS and 20 ps at FF at global route; not
+yet through detailed route, sign-off or flat timing).
 
 .. list-table::
    :header-rows: 1

@@ -161,11 +161,11 @@ Runs
    * - top-route-6
      - top and tile
      - 7a1c88c to dfcc4d5, from an empty build folder
-     - tile rebuilt (SIGNOFF PASS again); top routed at global route with the tile column balance, ROUTE6_STATE
+     - tile rebuilt (SIGNOFF PASS again); top routed at global route with the tile column balance, detailed route not finished at the session's end
      - +30.3 (global route, SS)
      - 0 (global route)
      - +13.6 (SS), -1.7 (FF) at global route
      - 0 (with M6 and M7 at 12%; the first global route at 25% did not converge and was stopped)
-     - ROUTE6_DRC
+     - 224 router violations after 7 iterations (from 12,936), not finished
      - not read
      - top_route_6.rst

@@ -3,7 +3,7 @@ Run top-route-6: tile columns balanced at global route
 
 Commits 7a1c88c (tile views) to dfcc4d5 (route stage), from an empty build folder: the tile rebuilt
 (tile-route-2's figures again), its views written at the pin buffers' edge,
-and the top from synthesis to GDS with the RTL changes of
+and the top from synthesis through detailed routing with the RTL changes of
 ``runs/top_setup_rtl.rst`` and the RVT test clock muxes.
 
 Cause
@@ -98,3 +98,33 @@ repairs at global route::
 
 The mbist-mode repair found 40.2 ps of setup that the lbist repair cannot
 see, as expected from run top-route-4.
+
+Detailed route
+--------------
+
+The router started from the route check's database (34,043 instances) and
+was still converging when the session ended::
+
+    [INFO DRT-0199]   Number of violations = 12936.
+    [INFO DRT-0199]   Number of violations = 2530.
+    [INFO DRT-0199]   Number of violations = 1883.
+    [INFO DRT-0199]   Number of violations = 364.
+    [INFO DRT-0199]   Number of violations = 314.
+    [INFO DRT-0199]   Number of violations = 299.
+    [INFO DRT-0199]   Number of violations = 224.
+
+Run top-route-4 ended with none. The markers were not read by type or
+place. Not run: the final stage, the GDS, the sign-off command, flat timing,
+the layout checks, the views and the netlist simulations on this database.
+
+Next
+----
+
+- Finish the detailed route (or read where its last markers lie), then the
+  final stage, ``signoff run``, ``make flat-timing`` and the layout checks.
+- Hold at FF: the lbist repair at global route left -14.2 ps at FF with a
+  total of -6,402.7 ps, which the capture-mode repair and the route check
+  read as -1.7 ps; the endpoints were not read.
+- Move the root buffer, or the east column's chain head, toward the
+  strip's centre, so that no column needs the top's tree held back by
+  116 ps at SS.

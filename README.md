@@ -41,7 +41,10 @@ written at the edge that the top's new pin buffers deliver, and a balance
 step after global route that puts the tile columns within 10 ps of the top's
 mean at SS and 20 ps at FF (`runs/top_route_6.rst`). Its global route passed
 the route check with no overflow, setup +30.3 ps at SS and hold -1.7 ps at
-FF. ROUTED_STATE_LINE
+FF. Its detailed route was still converging when the session ended (224
+violations after seven iterations, from 12,936), so top-route-6 has no
+routed database, GDS, sign-off run or flat timing yet, and the figures
+below still come from top-route-4.
 
 The RTL was frozen at commit d83962d. Three changes with their reasons from
 the top-route-3 and top-route-4 reports followed (`runs/top_setup_rtl.rst`):
