@@ -189,8 +189,9 @@ is copied into the repository.
 
 ## Testing
 
-The test command is `make ci`, which `.ci/run` calls. It takes about 20
-minutes on 15 cores. It regenerates the model's vectors and compares them
+The test command is `make ci`, which `.ci/run` calls. It takes about 23
+minutes on 15 cores (17 of 17 steps passed on a clean clone of 943c6cd, with
+a top route running beside it). It regenerates the model's vectors and compares them
 with the committed ones, runs `signoff run --only lock,design,bench`,
 `--only coverage` and `--only mutants` at both levels, the tile flow through
 detailed placement (which fails on an unconstrained endpoint, a constraint
