@@ -23,7 +23,9 @@ clock chains, and the centre block with the six SRAMs and the scheduler.
 The block is **not signed off**. The tile is routed to GDS and `signoff run
 signoff/lbist_tile.toml` gives SIGNOFF PASS with 28 checks, also under the
 outline goal that the limits gained at RTL freeze (run tile-route-2, checked
-again at b91ffd9). The top is routed to GDS with no router markers (run
+again at b91ffd9, and rebuilt from an empty build folder with the same
+figures and SIGNOFF PASS in run top-route-6, with the new tile bench checks
+of the mutation record). The top is routed to GDS with no router markers (run
 top-route-4), and `signoff run signoff/lbist_top.toml` ran on it in full:
 22 checks pass, among them drc, ir, lvs, gatesim, crossings, clocks,
 constrained, sdc and exceptions. It misses on timing (setup -21.9 ps at SS
