@@ -36,7 +36,7 @@ TOP_SYNTH_INPUTS = rtl/pkg/lbist_pkg.sv \
 TOP_FLOORPLAN_INPUTS = $(TOP_TILE_VIEWS)/lbist_tile.lef $(TOP_TILE_VIEWS)/lbist_tile_slow.lib \
   $(TOP_TILE_VIEWS)/lbist_tile_fast.lib flow/scripts/top_strip.tcl flow/scripts/top_outline.tcl \
   flow/scripts/top_floorplan.tcl flow/scripts/top_pdn.tcl flow/scripts/top_pdn_check.tcl $(sort $(wildcard flow/scripts/scan_*.tcl))
-TOP_PLACE_INPUTS = flow/scripts/top_global_place.tcl flow/scripts/scan_enable.tcl flow/scripts/top_resize.tcl
+TOP_PLACE_INPUTS = flow/scripts/top_mouth.tcl flow/scripts/top_global_place.tcl flow/scripts/scan_enable.tcl flow/scripts/top_resize.tcl
 TOP_REPORT_INPUTS = flow/scripts/top_timing.tcl flow/scripts/top_image.tcl
 TOP_GROUTE_INPUTS = flow/scripts/top_groute.tcl
 TOP_IR_INPUTS = flow/scripts/top_ir.tcl

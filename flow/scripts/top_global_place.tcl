@@ -1,6 +1,22 @@
 # Top scan segments
 
 set block [ord::get_db_block]
+
+# Lift the spine channel mouths' blockages, which stand only for global placement (top_mouth.tcl)
+source [file join [file dirname [info script]] top_strip.tcl]
+set mouth_boxes [strip_mouth_boxes]
+set lifted 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $mouth_boxes} {
+    odb::dbBlockage_destroy $blockage
+    incr lifted
+  }
+}
+if {$lifted != [llength $mouth_boxes]} {
+  error "strip mouth: lifted $lifted of [llength $mouth_boxes] blockages"
+}
+puts "strip: $lifted spine channel blockages lifted after global placement"
 set db [ord::get_db]
 set chain_count $::env(SCAN_CHAINS)
 set scan_masters [lmap {plain scan} $::env(SCAN_FLOP_MAP) { set scan }]

@@ -8,6 +8,8 @@ set ::strip_cluster_margin 0.54
 set ::strip_ram_channel 13.0
 set ::strip_ram_back_gap 2.0
 set ::strip_ram_margin 3.5
+# Length of the spine channel kept free of cells before the centre block at each end
+set ::strip_spine_mouth 24.0
 
 # Placement grids: sites with M3 and M5 tracks across, rows up
 set ::strip_x_grid 0.432
@@ -165,4 +167,26 @@ proc strip_bump_points {bumps net} {
     }
   }
   return $points
+}
+
+# The two stretches of the spine channel before the centre block that global placement leaves
+# free (top_mouth.tcl), in database units: from the mouth length west of the block to the first
+# SRAM, and from the last SRAM to the mouth length east of it
+proc strip_mouth_boxes {} {
+  set geometry [strip_geometry]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [dict get $geometry block] block_x0 block_y0 block_x1
+  lassign [dict get $geometry spine] spine_x0 spine_y0 spine_x1 spine_y1
+  set rams [concat [strip_instances_of fakeram_256x128] [strip_instances_of fakeram_256x64]]
+  if {[llength $rams] != 6} {
+    error "strip mouth: expected 6 SRAMs, found [llength $rams]"
+  }
+  set west_x1 [lindex [lsort -integer [lmap ram $rams { [$ram getBBox] xMin }]] 0]
+  set east_x0 [lindex [lsort -integer [lmap ram $rams { [$ram getBBox] xMax }]] end]
+  set mouth [expr {round($::strip_spine_mouth * $dbu)}]
+  set y0 [expr {round($spine_y0 * $dbu)}]
+  set y1 [expr {round($spine_y1 * $dbu)}]
+  return [list [list [expr {round($block_x0 * $dbu) - $mouth}] $y0 $west_x1 $y1] \
+    [list $east_x0 $y0 [expr {round($block_x1 * $dbu) + $mouth}] $y1]]
 }

@@ -63,6 +63,7 @@ export SCAN_DEFINITION_FILE = $(WORK_HOME)/scan/lbist_top_chains.txt
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = flow/scripts/top_mouth.tcl
 export POST_GLOBAL_PLACE_TCL = flow/scripts/top_global_place.tcl
 export PRE_RESIZE_TCL = flow/scripts/top_resize.tcl
 # Slew and capacitance are repaired 20% below their limits. The global route's repair left every net
