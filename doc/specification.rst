@@ -489,6 +489,13 @@ tiles 0 to 3 in MX and the south row tiles 4 to 7 in R0. Every cluster edge
 then lies on the strip's outer edge. A 12 um spine channel between the rows
 carries the broadcast and the readouts, with each tile's stage B placed
 beside its own pins. The channels between neighbouring tiles are plain.
+The first and last SRAMs stand across the spine channel and block M1 to M4,
+so every spine wire climbs from M4 to M5 and M6 in the channel's last
+stretch before them. Global placement keeps the last 24 um of the channel
+before the centre block at each end free of cells, which leaves that
+stretch to the spine's vias; the scheduler's table stays in the centre
+block. In run top-route-6 the table had spilled into that stretch, and every
+marker that detailed routing left lay within 24 um of the first SRAM.
 
 A centre block about 150 um wide, between columns 1 and 2, holds the six
 SRAMs in one row (84 or 42 um tall, orientation R0 or MY only, pins facing
