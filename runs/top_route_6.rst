@@ -117,14 +117,77 @@ Run top-route-4 ended with none. The markers were not read by type or
 place. Not run: the final stage, the GDS, the sign-off command, flat timing,
 the layout checks, the views and the netlist simulations on this database.
 
+Where the markers lay
+---------------------
+
+The router writes its markers every fifth iteration. Counted by
+``runs/top_route_6_markers.py`` from its report after the fifth iteration
+(``5_route_drc.rpt-5.rpt``, 299 markers)::
+
+    markers 299, unparsed 0
+      252 in x 280 to 300 um, y 50 to 60 um
+       47 in x 280 to 300 um, y 40 to 50 um
+    by kind:  104 end-of-line keep-out, 80 shorts, 57 metal spacing,
+              27 cut spacing, 24 end-of-line spacing, 4 cut shorts, 3 rechecks
+    by layer: M2 99, M3 63, M4 67, M5 26, M6 13, V2 4, V3 8, V4 18, V5 1
+
+Every marker lies in the last 20 um of the spine channel before the first
+SRAM (``u_map_ram0``, from x 299.6 um), the place where the first global
+route had overflowed. That SRAM, like the last, stands across the channel and
+blocks M1 to M4, so every spine wire of the west half climbs from M4 to M5
+and M6 there. Counted by ``runs/top_spine_density.tcl`` (cell area per 20 um
+of the 12 um channel, 240 um2 a bin)::
+
+    spine channel     x 220-240  240-260  260-280  280-300 um
+    placed              73.9     97.8    104.3     99.8 um2
+    table cells           95      159      166      188
+    at global route     82.0    120.5    128.0    130.1 um2
+
+The scheduler's table (1,530 registers behind 85 clock gates, 1,615 cells)
+had spilled out of the centre block into the channel, 608 of its cells in
+the last 80 um, and the repairs at global route added hold buffers beside them (234
+HB4xp67 in x 255 to 302 um), which took the last bin to 54% of its area with
+about 16 pins per um2 on top of the spine's vias. The cause is placement,
+so the next run (top-route-7, ``runs/top_route_7.rst``) keeps global
+placement out of the channel's last 24 um at each end.
+
+A second detailed route of the same database, from the same start at the
+same thread count, followed the same course and went on (12,936, 2,530,
+1,883, 364, 314, 299, 224, 221, 202, 172, 83, 48, 47, 47, 33 after the
+fifteenth iteration, about 2 h 45 min). It was stopped there, once run
+top-route-7 had routed with no markers, and this database has no GDS or
+sign-off run.
+
+Hold endpoints at FF
+--------------------
+
+The balanced database before the lbist repair (``5_1_grt_balanced.odb``,
+global-route parasitics, lbist constraints) was timed once more for its
+hold endpoints (``report_checks -format end``); the largest groups by register bus::
+
+    FF: 455 endpoints miss            SS: 83 endpoints miss
+      72  -5.5 ps  u_tile4/obs_in       64 -24.7 ps  u_map_ram0/rd_data
+      63  -5.2 ps  u_tile0/obs_in       10 -28.7 ps  u_gold_ram0/wd_q
+      59 -22.1 ps  u_sched/g_table       3 -26.4 ps  u_map_ram0/wd_q
+      34 -48.5 ps  u_map_ram1/wd_q       3 -13.7 ps  u_map_ram1/wd_q
+      34 -33.8 ps  u_map_ram0/wd_q       2 -14.6 ps  u_bcast/centre_map_data
+      32 -16.8 ps  u_bcast/return_data   1  -6.4 ps  u_sched/g_table
+      23 -47.8 ps  u_gold_ram0/wd_q
+
+The worst are scan paths (SI) between the SRAMs' data registers, whose
+capture clock comes through two leaf stages of 69.8 and 63.6 ps at FF
+(``clkbuf_5_1_0_core_clk``, fanout 12, and ``clkbuf_leaf_320_core_clk``,
+fanout 10), long wires around the SRAMs.
+
 Next
 ----
 
-- Finish the detailed route (or read where its last markers lie), then the
-  final stage, ``signoff run``, ``make flat-timing`` and the layout checks.
-- Hold at FF: the lbist repair at global route left -14.2 ps at FF with a
-  total of -6,402.7 ps, which the capture-mode repair and the route check
-  read as -1.7 ps; the endpoints were not read.
+- Done in run top-route-7: the markers were read (above), and the cause
+  is mended at placement.
+- Hold at FF: the endpoints before the repair are read above; the lbist
+  repair left -14.2 ps at FF with a total of -6,402.7 ps, which the
+  capture-mode repair and the route check read as -1.7 ps.
 - Move the root buffer, or the east column's chain head, toward the
   strip's centre, so that no column needs the top's tree held back by
-  116 ps at SS.
+  116 ps at SS. In run top-route-7 the root stood at the centre, and the
+  root delay was still needed (``runs/top_route_7.rst``).
