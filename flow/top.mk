@@ -172,6 +172,23 @@ $(TOP_RESULTS)/5_eco.done: $(TOP_STAMPS)/eco.sha $(TOP_RESULTS)/5_route.odb
 	@cat $(TOP_REPORTS)/top_eco_hold.rpt
 	touch $@
 
+# The tile columns moved against the top's registers on the routed database, a scripted ECO stage
+# like top-eco: it keeps 5_route_routed.odb and writes 5_route.odb. Not part of make signoff: its
+# only trial (run top-route-7) diverged in detailed route.
+TOP_ECO_CLOCK_INPUTS = flow/scripts/top_eco_clock.tcl
+$(eval $(call top_stamp,eco_clock,$(TOP_ECO_CLOCK_INPUTS),$(TOP_STAMPS)/route.sha))
+
+.PHONY: top-eco-clock
+top-eco-clock: $(TOP_RESULTS)/5_eco_clock.done
+
+$(TOP_RESULTS)/5_eco_clock.done: $(TOP_STAMPS)/eco_clock.sha $(TOP_RESULTS)/5_route.odb
+	if [ ! -f $(TOP_RESULTS)/5_route_routed.odb ] || [ $(TOP_RESULTS)/5_route.odb -nt $(TOP_RESULTS)/5_eco_clock.done ]; then
+	  cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_routed.odb
+	fi
+	$(call top_route_run,top_eco_clock.tcl,top_eco_clock)
+	@cat $(TOP_REPORTS)/top_eco_clock.rpt
+	touch $@
+
 # Hand-off views of both levels, collected in one folder
 HANDOFF_DIR = build/handoff
 TOP_VIEWS_DIR = $(TOP_WORK)/views
