@@ -251,8 +251,14 @@ tiles' cluster outputs missed hold by 69.2 ps. The tree keeps its chains for
 now (*Specification*, section Tile clock branches), and C1, C3, C8 and C12
 apply to them as well. Following C3, the chains are now balanced after
 global route on the offsets measured at both corners (run top-route-6:
-within 10 ps of the top's mean at SS and 20 ps at FF at global route; not
-yet through detailed route, sign-off or flat timing).
+within 10 ps of the top's mean at SS and 20 ps at FF at global route). Run
+top-route-7 took that balance through sign-off: on the extracted wires the
+top's mean insertion came out 63.6 ps lower at SS than the global route's
+estimate, the end columns' tiles clocked late, and their cluster inputs
+missed hold by 39.3 ps at FF while their outputs kept 54 to 90 ps
+(``runs/top_route_7.rst``). A column ECO on the routed database could not
+clear both sides at both corners with BUFx4 stages, so C1's tile budgets
+remain the fix.
 
 .. list-table::
    :header-rows: 1

@@ -161,11 +161,22 @@ Runs
    * - top-route-6
      - top and tile
      - 7a1c88c to dfcc4d5, from an empty build folder
-     - tile rebuilt (SIGNOFF PASS again); top routed at global route with the tile column balance, detailed route not finished at the session's end
+     - tile rebuilt (SIGNOFF PASS again); top routed at global route with the tile column balance; detailed route stopped unfinished twice
      - +30.3 (global route, SS)
      - 0 (global route)
      - +13.6 (SS), -1.7 (FF) at global route
      - 0 (with M6 and M7 at 12%; the first global route at 25% did not converge and was stopped)
-     - 224 router violations after 7 iterations (from 12,936), not finished
+     - 33 router violations after 15 iterations (from 12,936), all in the spine channel's last 20 um before the first SRAM; stopped
      - not read
      - top_route_6.rst
+   * - top-route-7
+     - top
+     - 32ba05b (flow), on top-route-6's tile
+     - GDS, ``signoff run`` in full, layout checks, scan shift, flat timing; spine channel mouths kept free at global placement
+     - +10.1 at global route; sign-off: setup met at SS in every mode
+     - 0
+     - sign-off: met at SS; -25.2 (TT) and -39.3 (FF) in lbist, -41.3 (FF) in shift and capture, at the end columns' cluster inputs
+     - 0
+     - 0 router markers after 7 iterations (45 min 50 s); sign-off drc passes
+     - 4,204.9 (top's own cells, 27,016)
+     - top_route_7.rst

@@ -14,45 +14,50 @@ The routed tile at `COMPACT_WIDTH` = 160 (run tile-route-2): the monitor
 keep-out is the square at the south-west corner, the cluster edge is at the
 bottom, and M5 and M6 straps cross the rows.
 
-![routed top](runs/images/top_route_4.png)
+![routed top](runs/images/top_route_7.png)
 
-The routed strip top (run top-route-4): eight tiles in two mirrored rows, the
+The routed strip top (run top-route-7): eight tiles in two mirrored rows, the
 spine channel between them with the top's stage registers and the tiles'
-clock chains, and the centre block with the six SRAMs and the scheduler.
+clock chains, and the centre block with the six SRAMs, the scheduler and its
+table.
 
 The block is **not signed off**. The tile is routed to GDS and `signoff run
 signoff/lbist_tile.toml` gives SIGNOFF PASS with 28 checks, also under the
 outline goal that the limits gained at RTL freeze (run tile-route-2, checked
 again at b91ffd9, and rebuilt from an empty build folder with the same
 figures and SIGNOFF PASS in run top-route-6, with the new tile bench checks
-of the mutation record). The top is routed to GDS with no router markers (run
-top-route-4), and `signoff run signoff/lbist_top.toml` ran on it in full:
-22 checks pass, among them drc, ir, lvs, gatesim, crossings, clocks,
-constrained, sdc and exceptions. It misses on timing (setup -21.9 ps at SS
-in mbist, hold -21.4 ps at FF at the cluster outputs), slew at 4 and 20 pins,
-the rewired tile scan inputs and 6 undecided registers in the equivalence
-checks, and its mutation bar, as listed below and in `signoff/pending`.
-Flat timing fails with hold -27.5 ps at FF into the tiles. Those figures
-come from top-route-4, whose tile views had been written without their wires
-and whose tile columns ran 43 to 104 ps ahead of the top's mean at SS once
-routed.
+of the mutation record).
+
+The top is routed to GDS with no router markers in run top-route-7, and
+`signoff run signoff/lbist_top.toml` ran on it in full (SIGNOFF FAIL: 23 checks pass; rtl, clocks and record fail; mutants, equiv, slack and electrical open).
+Setup is met at SS in every mode, and the RTL proof now decides every
+register. It misses on hold at TT and FF at the end columns' cluster inputs
+(-39.3 ps at FF in lbist, -41.3 ps in shift and capture), on slew at the
+hclk clock mux, which the tree builder cloned, on the rewired tile scan
+inputs in the equivalence checks (a `tool:` row) and on its mutation bar, as
+listed below and in `signoff/pending`. Flat timing meets setup in every
+mode at SS and FF and fails hold in every mode at the same cluster inputs
+(-31.2 ps at FF in lbist, -40.5 ps in shift).
 
 Run top-route-6 rebuilt both levels from an empty build folder with the RTL
 changes of `runs/top_setup_rtl.rst`, the RVT test clock muxes, tile views
-written at the edge that the top's new pin buffers deliver, and a balance
-step after global route that puts the tile columns within 10 ps of the top's
-mean at SS and 20 ps at FF (`runs/top_route_6.rst`). Its global route passed
-the route check with no overflow, setup +30.3 ps at SS and hold -1.7 ps at
-FF. Its detailed route was still converging when the session ended (224
-violations after seven iterations, from 12,936), so top-route-6 has no
-routed database, GDS, sign-off run or flat timing yet, and the figures
-below still come from top-route-4.
+written at the edge that the top's pin buffers deliver, and a balance step
+after global route that puts the tile columns within 10 ps of the top's
+mean at SS and 20 ps at FF on the global route's parasitics
+(`runs/top_route_6.rst`). Its detailed route did not converge: every marker
+lay in the spine channel's last 20 um before the first SRAM, where the
+scheduler's table had spilled out of the centre block. Run top-route-7 keeps
+global placement out of the last 24 um of the channel at each end, and
+routed with no markers in 46 minutes (`runs/top_route_7.rst`). Once
+extracted, though, the top's registers came out 64 ps earlier at SS than the
+balance step had measured at global route, so the end columns' tiles clock
+late against the cluster ports' reference register.
 
 The RTL was frozen at commit d83962d. Three changes with their reasons from
 the top-route-3 and top-route-4 reports followed (`runs/top_setup_rtl.rst`):
 a pipeline stage for the scheduler's golden beat, a word-address AHB-Lite
-crossing and a narrower START check. Run top-route-6 is the first to route
-them.
+crossing and a narrower START check. Run top-route-7 is the first to take
+them through sign-off.
 
 ## Targets and measured results
 
@@ -62,17 +67,17 @@ them.
 | tile static IR drop | at most 0.4% | 0.37% VDD, 0.33% VSS | tile-route-2, 9540f63 |
 | tile size | about 24,000 instances | 24,578 placed with hold cells (18,174 after synthesis) | tile-route-2, 9540f63 |
 | tile outline | 3:1 at 52% | 143.64 x 48.06 um, 52.1% at the floorplan, 63.1% routed | tile-route-2, 9540f63 |
-| top size | corrected in *Specification*, section Sizes measured | 27,474 placed (22,620 after synthesis); the strip places 224,098 | top-route-4, a5575c6 |
-| top clock tree | setup and hold met at SS and FF | after repair at the tree step: setup +30.5 ps and hold +12.8 ps (SS), hold +9.5 ps (FF) | top-route-4, a5575c6 |
-| top routing, GDS | no router markers | 0 markers; 27,474 logic cells, 4,210.4 um2 of the top's own cells | top-route-4, a5575c6 |
-| top, `signoff run` in every mode at SS, TT and FF | SIGNOFF PASS | **not signed off** (SIGNOFF FAIL only through two pending rows with nothing under them, now removed): setup -12.1 ps (lbist, tap) and -21.9 ps (mbist) at SS; hold -6.8 ps (SS) and -8.8 ps (FF) on scan inputs; cluster output hold -8.7 ps (SS), -18.0 ps (TT), -21.4 ps (FF) at up to 1,454 of 5,180 outputs; slew 0.335 ns (SS) at 4 pins and 0.324 ns (FF) at 20; no top buffer on the cluster ports (a `tool:` row); 16 tile scan inputs and 6 undecided registers in the equivalence checks; mutants 25 of 30. Shift and capture port misses of top-route-3 are gone; clocks, constrained, sdc, exceptions, drc, ir, lvs, gatesim and crossings pass | top-route-4, a5575c6 (103 min at `-j 12`) |
-| cluster port wiring (stands in for the port-buffer item) | each port on exactly one pin of its own tile | 13,320 of 13,320 | `make check-cluster-ports`, top-route-4 |
-| strip | about 760 x 110 um, 12 um spine, plain channels at most 12 um | 743.04 x 109.35 um, spine 12.0 um, plain channels 4.536 um (`make check-channels`) | top-route-4, a5575c6 |
+| top size | corrected in *Specification*, section Sizes measured | 27,016 logic cells routed (34,026 instances with taps at global route); the strip places 224,098 (run top-route-4) | top-route-7, 32ba05b |
+| top clock tree | setup and hold met at SS and FF | after the tree step, before the repairs at global route: setup +29.6 ps and hold +2.9 ps (SS), hold -32.3 ps (FF); after them at global route: setup +10.1 ps, hold +12.5 ps (SS), hold -6.1 ps (FF) | top-route-7, 32ba05b |
+| top routing, GDS | no router markers | 0 markers after 7 iterations (45 min 50 s at 8 threads); 27,016 logic cells, 4,204.9 um2 of the top's own cells | top-route-7, 32ba05b |
+| top, `signoff run` in every mode at SS, TT and FF | SIGNOFF PASS | **not signed off** (23 checks pass): setup met at SS in every mode; hold -25.2 ps (TT) and -39.3 ps (FF), -41.3 ps in shift and capture, at the end columns' cluster inputs; clock slew 111.3 ps at TT at 15 `u_mbist/log` clock pins; slew 0.6785 ns (SS) at the cloned hclk mux; 16 tile scan inputs in equiv and rtl (`tool:`); mutants 25 of 30; record figures refreshed after the run. drc, lvs, ir, gatesim, crossings, constrained, sdc, exceptions, coverage pass | top-route-7, 32ba05b (125 min at `-j 12`) |
+| cluster port wiring (stands in for the port-buffer item) | each port on exactly one pin of its own tile | 13,320 of 13,320 | `make check-cluster-ports`, top-route-7 |
+| strip | about 760 x 110 um, 12 um spine, plain channels at most 12 um | 743.04 x 109.35 um, spine 12.0 um, plain channels 4.536 um (`make check-channels`) | top-route-7, 32ba05b |
 | keep-out | 14 x 14 um, no cells, no M1 to M4 routing | clear, with M1 to M4 blockages | tile-w160, d73b2a7 |
-| SLVT share | at most 32% of cells | tile 14.6%, top 14.2% (routed) | `make check-slvt`, top-route-4 |
-| scan chains | 16 per level within 2%, lockup latches | tile 376 to 377 flops with 16 lockup latches; top 3,379 to 3,384 elements with 26 lockup latches (`make scan-defs`); shift simulation passes on all 32 chains | `make scan-defs` and `make netlist-sim` (top-route-4) |
-| clock skew | tile at most 88.9 ps; tile to top at each spine edge at most 150.8 ps (own checks) | tile 44.7 ps (SS), 24.6 ps (FF); spine edges 20.6 to 87.4 ps (SS), 20.6 to 67.5 ps (FF) | `make check-clocks`, top-route-4 |
-| flat timing across the levels | met in every mode at SS and FF | **fails**: setup -12.1 ps (lbist SS) and -21.9 ps (mbist SS); hold -27.5 ps at FF into tile 7's spine inputs, -33.2 ps at FF in shift at tile 7's cluster inputs | `make flat-timing`, top-route-4 |
+| SLVT share | at most 32% of cells | tile 14.6%, top 16.5% (routed) | `make check-slvt`, top-route-7 |
+| scan chains | 16 per level within 2%, lockup latches | tile 376 to 377 flops with 16 lockup latches; top 3,380 to 3,385 elements with 23 lockup latches; **the top's chain definitions fail once**: the lockup latch `scan_lockup_7_1` hangs on the copy of the hclk mux that the tree builder cloned, so the check reads a clock change at it; shift simulation passes on all 16 top chains | `make scan-defs` and `make scan-sim-top` (top-route-7); the tile chains' shift simulation on tile-route-2 (top-route-4) |
+| clock skew | tile at most 88.9 ps; tile to top at each spine edge at most 150.8 ps (own checks) | tile 44.7 ps (SS), 24.6 ps (FF); spine edges 55.7 to 112.4 ps (SS), 38.6 to 90.6 ps (FF) | `make check-clocks`, top-route-7 |
+| flat timing across the levels | met in every mode at SS and FF | **fails** on hold only: -31.2 ps at FF (lbist, mbist, tap), -40.5 ps (shift), -34.0 ps (capture), -2.0 ps at SS (-15.7 ps in shift), all at the cluster inputs of tile 4 (`cluster4_obs_in[774]` into `u_tile4/u_compactor`); setup met in every mode (+10.8 ps at SS) | `make flat-timing`, top-route-7 |
 | static IR drop at the top | at most 2.0% at the workload's power | 1.87% (13.1 mV) | top-route-4, a5575c6 |
 | throughput | at most 1 idle cycle at a switch, none elsewhere | 0 and 0 (tile and top benches) | bench runs, 6dec01d |
 | phase command | at most 7 cycles, equal in all tiles | 6 (tile part measured as 4); equal, checked every cycle in the top bench | bench runs, 6dec01d |
@@ -99,14 +104,21 @@ Closed:
   the head of its chain, and the constrained check passes in every mode.
 - The tile to GDS with SIGNOFF PASS, and its views for the top, one corner per
   session (`make tile-views`).
-- The top to GDS (`make top-final`, run top-route-4) with no router markers.
+- The top to GDS (`make top-final`, run top-route-7) with no router markers,
+  after global placement kept the spine channel's last 24 um before the
+  centre block free at each end (run top-route-6's router had left every
+  marker there).
   Leaf clock buffers stand on their registers, clock gates move up the tree
   by their own subtree, the test clock muxes are fed from delayed core-tree
   taps, and the tiles' clock chains are delayed per column to the target.
   The clock slew, constrained, shift-mode and capture-mode misses of
   top-route-3 are closed in sign-off.
+- Setup at SS in every mode on the routed top (run top-route-7), and the
+  RTL proof of every register of the routed netlist (the undecided
+  registers of top-route-4 are gone).
 - The test clock muxes are fixed RVT cells behind the `lbist_clock_mux`
-  wrapper (AO22x2 and INVx1); not yet in a routed database.
+  wrapper (AO22x2 and INVx1), routed in run top-route-7, where the tree
+  builder cloned the hclk mux's AO22x2 (listed under Open).
 - Scan chain definitions of both levels, as a scan DEF and a table, from the
   routed databases (`make scan-defs`, with a fault target).
 - Hand-off views written with their extracted wires, one corner a session,
@@ -123,44 +135,67 @@ Closed:
 
 Open (each stands in `signoff/pending`):
 - The top is not signed off. `signoff run signoff/lbist_top.toml` (run
-  top-route-4) misses:
-  - setup -12.1 ps at SS in lbist and tap (the core reset's fan-out into a
-    table clock gate's enable) and -21.9 ps in mbist (memory BIST write data
-    into two SRAMs' input registers), both distance;
-  - hold -21.4 ps at FF at 1,454 cluster outputs, which run as plain wires
-    from the tiles' pins and count from the top's mean register arrival;
-    the inner east column's tiles clock ahead of that mean;
-  - hold on a few scan inputs (-6.8 ps at SS, -8.8 ps at FF);
-  - slew 0.335 ns at four lockup latch outputs and 0.324 ns at 20 scheduler
-    pins, against 0.32 ns;
+  top-route-7) misses:
+  - hold at TT and FF in every mode at the cluster inputs of the end
+    columns' tiles (-39.3 ps at FF in lbist, mbist and tap, -41.3 ps in
+    shift and capture, 3,901 of 21,654 endpoints at FF): those ports run
+    as plain wires onto the tiles' pins, and the tiles clock late against
+    the ports' reference register. The balance step set the columns on the
+    global route's parasitics, on which the top's registers read 64 ps
+    later at SS than once extracted. At FF the cluster outputs keep 54 to
+    90 ps of hold and the inputs' setup 305 ps or more, so the window is
+    there, but a BUFx4 stage is twice as slow at SS as at FF, and a shift
+    that mends FF takes the outputs' hold at SS below zero
+    (`runs/top_route_7.rst`, Column ECO trial). The fix that the review
+    asks for (C1) is the tile's own budgets on its cluster ports, which
+    needs a new tile run;
+  - clock slew at TT of 111.3 ps at 15 of 5,929 clock pins (`u_mbist/log`),
+    against 60 ps, in every mode;
+  - the record check: `runs/signoff.csv` was brought to this run's figures
+    after the run, which has not been run again;
+  - slew at SS, TT and FF at the hclk clock mux (0.6785 ns at SS at the
+    select input of a copy that the tree builder cloned) and at 10 scheduler
+    pins and one lockup latch output (up to 0.356 ns at SS), against
+    0.32 ns;
   - the port-buffer item: the cluster ports' buffers are the tiles' own
     boundary buffers, which the check does not take as a port's buffer. This
-    is a `tool:` row, and `make check-cluster-ports` stands in;
+    is a `tool:` row, and `make check-cluster-ports` stands in (13,320 of
+    13,320 on top-route-7);
   - the equivalence and RTL checks cannot take the 16 rewired scan inputs at
     the heads of the top's chains (a `tool:` row; the scan shift simulation
-    stands in), and the RTL proof leaves 6 registers undecided. The RTL
-    changes of `runs/top_setup_rtl.rst` prove every register on the
-    synthesized netlist, but have not been through a routed run yet;
-  - its mutation bar (25 of 30, measured again on the current RTL;
-    `runs/mutants.rst` shows four survivors equivalent at the top's ports
-    and caught by the tile bench, and the fifth moving only a disabled
-    macro's address pins).
-- Flat timing in sta fails in every mode: hold -27.5 ps at FF from the
-  broadcast registers into tile 7, whose clock arrives through wire-heavy
-  chain stages with 117 ps of slew at FF.
+    stands in and passes on all 16 top chains of top-route-7). The RTL proof
+    now decides every register of the routed netlist;
+  - its mutation bar (25 of 30; `runs/mutants.rst` shows four survivors
+    equivalent at the top's ports and caught by the tile bench, and the
+    fifth moving only a disabled macro's address pins).
+- Flat timing in sta (run top-route-7) meets setup in every mode (+10.8 ps
+  at SS) and fails hold in every mode at the end columns' cluster inputs,
+  worst from `cluster4_obs_in[774]` into `u_tile4/u_compactor`: -31.2 ps at
+  FF in lbist, mbist and tap, -40.5 ps in shift and -34.0 ps in capture;
+  -2.0 ps at SS (-15.7 ps in shift). The cause is that of the sign-off's
+  hold miss above.
+- The project's scan chain definitions (`make scan-defs`) fail on the top
+  of run top-route-7: chain 7's lockup latch hangs on the copy of the hclk
+  mux that the tree builder cloned, which the check reads as a change of
+  clock. The shift simulation passes on all 16 chains.
 - The clock balance between the levels. The balance step after global
-  route (run top-route-6) leaves the tile columns within 10 ps of the top's
-  mean at SS and 20 ps at FF, but it holds the top's whole tree back by
-  116 ps at SS to meet the east column, whose chain runs 344 um from a root
-  that stands west of the strip's centre. The residual at FF comes from the
-  chains and pin buffers scaling less from FF to SS than the BUFx4 cells that
-  balance them. The tile's cluster-port budgets that would absorb the
-  measured offset (review finding C1) need a new tile run.
+  route measures on the global route's parasitics, which put the top's
+  registers 64 ps later at SS (33 ps at FF) than the extraction does, and
+  it holds the top's whole tree back by three BUFx4 cells (104 ps at SS)
+  to meet the end columns, whose chains with their pin buffers arrive late
+  even from a central root. The tile's cluster-port budgets that would
+  absorb the offset (review finding C1) need a new tile run.
+- The column ECO on the routed database (`make top-eco-clock`,
+  `flow/scripts/top_eco_clock.tcl`): its measurement and choice work, but
+  its incremental detailed route diverged on its only trial (675,615
+  violations at 50% of the first iteration) and was stopped, as the hold
+  repair of run top-route-2 had. The cause is not found.
 - The hold ECO on the routed database (`make top-eco`, `flow/scripts/top_eco_hold.tcl`)
   is written, with DRT-1231 handled by rerouting the named net, but has not
   run, and `make signoff` does not call it. The earlier trial on a routed
   database stopped with DRT-1231 (run top-eco-1), and the repair of run
-  top-route-2 diverged in detailed route.
+  top-route-2 diverged in detailed route. It reroutes as the column ECO
+  does, whose route diverged in run top-route-7.
 - The timing views: only one clock-to-output delay per edge and no on-chip
   variation in their checks, so hold at the block's outputs through a view
   is optimistic by up to 21.3 ps at SS at the tile's `cp_out`; paths between
@@ -193,7 +228,8 @@ is copied into the repository.
 
 The test command is `make ci`, which `.ci/run` calls. It takes about 23
 minutes on 15 cores (17 of 17 steps passed on a clean clone of 943c6cd, with
-a top route running beside it). It regenerates the model's vectors and compares them
+a top route running beside it, and again on a clean clone of f86c08e in
+about 28 minutes beside a top sign-off run). It regenerates the model's vectors and compares them
 with the committed ones, runs `signoff run --only lock,design,bench`,
 `--only coverage` and `--only mutants` at both levels, the tile flow through
 detailed placement (which fails on an unconstrained endpoint, a constraint
@@ -218,8 +254,10 @@ about an hour each on the routed top, so its configuration sets a patience
 of 6.
 Both flows run at 8 threads (the tile's `NUM_CORES`, the top's `TOP_CORES`),
 since a run repeats exactly only at the same thread count; the tile takes
-about an hour and the top about two hours from synthesis to GDS on 15 cores (run top-route-3), and
-the top's full sign-off run took 103 minutes at `-j 12` (run top-route-4).
+about an hour and the top about two and a half hours from synthesis to GDS on 15 cores (run
+top-route-7, with another route beside it: 55 minutes in the tree step and 46 in detailed route),
+and the top's full sign-off run took 125 minutes at `-j 12` (run top-route-7), most of
+it in the timing audits at SS.
 
 ## Make targets
 
@@ -236,6 +274,7 @@ the top's full sign-off run took 103 minutes at `-j 12` (run top-route-4).
 | `tile-views` | the routed tile's LEF, GDS, netlist and Liberty per corner, for the top |
 | `top-cts`, `top-route`, `top-final`, `top-views` | the top's clock tree, routing (global route, the tile column balance, repairs in lbist, mbist and capture modes, detailed route), GDS and views |
 | `top-eco` | the hold repair on the routed top, as a stage of its own (written, not yet run) |
+| `top-eco-clock` | the tile columns moved against the top's registers on the routed top, as a stage of its own (its only trial diverged in detailed route; not in `make signoff`) |
 | `handoff` | collects the hand-off views of both levels in `build/handoff` |
 | `layout-checks`, `flat-timing`, `netlist-sim`, `xcheck` | the project's own checks, each with a `-fault` target; `layout-checks` includes `check-cluster-ports` |
 | `scan-defs` | the scan DEF and chain table of each level from its routed database, with `scan-defs-fault` |
