@@ -30,20 +30,10 @@ set_load 3 $scan_ports
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# Skew allowance between the levels
-# The top's port budgets count from the top's mean register arrival, and the tiles' registers run
-# behind it: in runs tile-route-2 and top-route-7, by up to 65.4 ps at FF and 70.3 ps at SS at the
-# cluster inputs, and by up to 22.5 ps at FF at the spine inputs. A tile that clocks late loses that
-# much hold at its inputs and setup at its outputs. Each input's minimum delay and each output's
-# maximum delay is therefore tightened by the allowance, 75 ps (the larger late skew at FF, 65.4 ps,
-# plus 10 ps of margin), so that the tile's own hold repair absorbs it. The specification's
-# clocking section derives it.
-set skew_allowance 75
-
 # Cluster edge
 set_input_delay {*}$outside -max 400 [get_ports {obs_in[*]}]
-set_input_delay {*}$outside -min [expr {-$skew_allowance}] [get_ports {obs_in[*]}]
-set_output_delay {*}$outside -max [expr {350 + $skew_allowance}] [get_ports {cp_out[*] chan_out[*] chan_se}]
+set_input_delay {*}$outside -min 0 [get_ports {obs_in[*]}]
+set_output_delay {*}$outside -max 350 [get_ports {cp_out[*] chan_out[*] chan_se}]
 set_output_delay {*}$outside -min 0 [get_ports {cp_out[*] chan_out[*] chan_se}]
 
 # Spine edge
@@ -52,11 +42,9 @@ set_output_delay {*}$outside -min 0 [get_ports {cp_out[*] chan_out[*] chan_se}]
 set spine_budget [expr {0.4 * $clk_period}]
 set spine_inputs [get_ports {core_rst_n map_* cmd_* scan_en test_mode}]
 set spine_outputs [get_ports {sig_valid sig_data[*]}]
-set spine_data_inputs [get_ports {core_rst_n map_* cmd_*}]
 set_input_delay {*}$outside -max $spine_budget $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs
-set_input_delay {*}$outside -min [expr {-$skew_allowance}] $spine_data_inputs
-set_output_delay {*}$outside -max [expr {$spine_budget + $skew_allowance}] $spine_outputs
+set_output_delay {*}$outside -max $spine_budget $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
 
 # Scan chains

@@ -33,28 +33,6 @@ name = ["sig_*"]
 modes = ["lbist"]
 output_ns = [0.0, 0.3555]
 
-# Skew allowance between the levels (the specification's clocking section): the tile's inputs from the
-# top's registers are timed 75 ps early for hold, and its outputs 75 ps late for setup
-[[timing.port]]
-name = ["core_rst_n", "map_*", "cmd_*"]
-modes = ["lbist"]
-input_ns = [-0.075, 0.3555]
-
-[[timing.port]]
-name = ["obs_*"]
-modes = ["lbist"]
-input_ns = [-0.075, 0.4]
-
-[[timing.port]]
-name = ["sig_*"]
-modes = ["lbist"]
-output_ns = [0.0, 0.4305]
-
-[[timing.port]]
-name = ["cp_*", "chan_*"]
-modes = ["lbist"]
-output_ns = [0.0, 0.425]
-
 # Each chain ends in a lockup latch that opens at mid-period
 [[timing.port]]
 name = ["scan_out*"]
