@@ -3,6 +3,16 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Release the test clock muxes, held in place through the tree step, and stop on any copy of them
+foreach name $::top_clock_mux_cells {
+  [$block findInst $name] setPlacementStatus PLACED
+}
+foreach inst [$block getInsts] {
+  if {[regexp {^clone_\d+_u_(hclk|tck)_mux/} [$inst getName]]} {
+    error "top cts: the tree builder copied a test clock mux cell: [$inst getName]"
+  }
+}
+
 # Time the built tree
 set ::clock_tree_built 1
 source $::env(TOP_CTS_SDC)
@@ -82,6 +92,73 @@ set register_arrival [mean_clock_arrival core_clk slow]
 set tile_target [expr {$register_arrival - $tile_insertion}]
 puts [format "top cts: registers' mean arrival %.1f ps, tile insertion %.1f ps, tile pin target %.1f ps" \
   $register_arrival $tile_insertion $tile_target]
+
+# Move each register that the tree builder left on an inner net of the tree onto a leaf
+# In run top-route-7 u_mbist/log[24] hung on a net that drives 18 clock buffers across 46 um and saw
+# 111.3 ps of clock slew at TT (60 ps allowed). Each register or latch on a core tree net that also
+# drives clock buffers moves to the leaf net, within 30 um, whose arrival lies nearest the
+# registers' mean.
+proc core_leaf_nets {} {
+  set leaves {}
+  set inner {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![string match clknet_*core_clk* [$net getName]]} continue
+    set driver ""
+    set buffers 0
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[string match clkload* [$inst getName]]} {
+        continue
+      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+        incr buffers
+      } else {
+        lappend sinks $iterm
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    if {$buffers == 0} {
+      lassign [$driver getAvgXY] found x y
+      lappend leaves [list $net $x $y [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]]
+    } else {
+      foreach iterm $sinks {
+        if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+          lappend inner $iterm
+        }
+      }
+    }
+  }
+  return [list $leaves $inner]
+}
+lassign [core_leaf_nets] core_leaves inner_sinks
+foreach iterm $inner_sinks {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  set best_cost 1e18
+  foreach leaf $core_leaves {
+    lassign $leaf net x y arrival
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    if {$distance > 30.0} continue
+    set cost [expr {abs($arrival - $register_arrival) + 0.5 * $distance}]
+    if {$cost < $best_cost} {
+      set best $leaf
+      set best_cost $cost
+    }
+  }
+  set from [[$iterm getNet] getName]
+  if {$best eq ""} {
+    error "top cts: no leaf within 30 um of [[$iterm getInst] getName], which hangs on the inner net $from"
+  }
+  lassign $best net x y arrival
+  $iterm disconnect
+  $iterm connect $net
+  puts [format "top cts: %s moved from the inner net %s to the leaf %s (arrival %.1f ps)" \
+    [[$iterm getInst] getName] $from [$net getName] $arrival]
+}
+puts "top cts: [llength $inner_sinks] registers moved off inner tree nets"
+estimate_parasitics -placement
 
 # Move each clock gate up the register tree by its own subtree's delay
 # The tree builder, run without insertion delay, takes a clock gate for a register, so the registers
@@ -368,8 +445,13 @@ proc report_tile_balance {tile_insertion tile_fast_insertion} {
 }
 report_tile_balance $tile_insertion $tile_fast_insertion
 
-# Hang each SRAM on the nearest ungated leaf of the register tree
-# Gated nets are left out, since an SRAM clock must not stop with a clock gate.
+# Give each SRAM a leaf buffer of its own beside the nearest ungated leaf of the register tree
+# Gated nets are left out, since an SRAM clock must not stop with a clock gate. An SRAM's clock pin
+# loads 25 fF, more than a leaf's 12 registers: hung on the leaf itself, as in run top-route-7, where
+# both golden SRAMs took one leaf, the leaf's registers saw 86 to 111 ps of clock slew at TT (60 ps
+# allowed). So each SRAM takes a new BUFx8 at its clock pin, driven from the chosen leaf buffer's
+# own input, which arrives with the leaf.
+set sram_leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
 set leaves {}
 foreach net [$block getNets] {
   if {![string match clknet_*core_clk* [$net getName]]} continue
@@ -402,9 +484,14 @@ foreach macro $::top_macro_clocks {
     error "top cts: no tree buffer within 30 um of $name/$pin_name"
   }
   lassign $best net x y arrival
-  $clock_pin connect $net
-  puts [format "top cts: %s on %s, buffer arrival %.1f ps, %.1f um away" $name [$net getName] $arrival \
-    [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]]
+  set leaf_buffer [[$net getFirstOutput] getInst]
+  set parent_net [[$leaf_buffer findITerm A] getNet]
+  set stem [string map {/ _} $name]
+  set sram_net [new_clock_net sram_clknet_$stem]
+  new_clock_buffer $sram_leaf_master sram_clkbuf_$stem $pin_x $pin_y $parent_net $sram_net
+  $clock_pin connect $sram_net
+  puts [format "top cts: %s on its own buffer beside %s (arrival %.1f ps, %.1f um away)" $name \
+    [$leaf_buffer getName] $arrival [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]]
 }
 estimate_parasitics -placement
 
