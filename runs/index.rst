@@ -180,3 +180,25 @@ Runs
      - 0 router markers after 7 iterations (45 min 50 s); sign-off drc passes
      - 4,204.9 (top's own cells, 27,016)
      - top_route_7.rst
+   * - tile-route-3
+     - tile
+     - 3c59c78 (reverted)
+     - tree step, global route stopped (GRT-0232)
+     - -101.8 (after the tree)
+     - -13,985.9
+     - +39.2 (FF +3.5)
+     - stopped
+     - not run
+     - +13.8% in the hold repair
+     - tile_route_3.rst
+   * - top-route-8
+     - top
+     - 48a1845
+     - routed, GDS (no sign-off yet)
+     - -5.0 (flow report)
+     - -5.8
+     - -12.9 (FF -13.5), flow report
+     - 0
+     - 0 router markers
+     - 4,175.6
+     - top_route_8.rst

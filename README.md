@@ -53,6 +53,16 @@ extracted, though, the top's registers came out 64 ps earlier at SS than the
 balance step had measured at global route, so the end columns' tiles clock
 late against the cluster ports' reference register.
 
+Run top-route-8 (`runs/top_route_8.rst`) rebuilt the top from its tree
+step with the test clock muxes kept whole, a leaf buffer of its own for each
+SRAM and registers moved off inner tree nets, and routed with no markers;
+sign-off, flat timing and the own checks have not run on it, so the figures
+below are still top-route-7's. A skew allowance at the tile's ports, so that
+the tile absorbs the offset between the levels, was tried at 75 ps (run
+tile-route-3, setup -101.8 ps at SS, global route stopped) and 50 ps (run
+tile-route-4, setup -8.1 ps at SS and slew 0.327 ns in sign-off); neither is
+kept (`runs/tile_route_3.rst`).
+
 The RTL was frozen at commit d83962d. Three changes with their reasons from
 the top-route-3 and top-route-4 reports followed (`runs/top_setup_rtl.rst`):
 a pipeline stage for the scheduler's golden beat, a word-address AHB-Lite
