@@ -175,6 +175,20 @@ Clock trees
    behind the top's loses hold on its cluster inputs, whose minimum input
    delay of 0 counts from the top's mean.
 
+   Global-route parasitics put the top's registers later than the
+   extraction does (64 ps at SS in run top-route-7), so the columns are
+   set once more on the routed database, in the ECO stage, on the
+   extracted wires. Each column's four kinds of path across the tile edge
+   (cluster inputs and outputs, spine inputs and outputs) are timed at SS
+   and FF, a column delay cell and a root delay cell are measured on the
+   same wires, and each column takes out or adds the delay cells that give
+   the largest worst slack over all four kinds at both corners. Run
+   top-eco-2 took one BUFx4 out of every column (41.9 ps at SS, 22.2 ps at
+   FF): the cluster inputs, which run as plain wires onto the tiles' pins
+   and which only the clock can mend, came from -11.1 ps to about +11 ps
+   of hold at FF, and the spine outputs' hold, which the hold repair after
+   it mends on the top's side, went to -0.8 ps at SS.
+
    In the test modes the ``hclk`` and ``tck`` trees hang behind their test
    clock muxes. The core input of each mux takes a tap of the core tree near
    the root, delayed by a chain of BUFx4 stages so that, with the mux and

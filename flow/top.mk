@@ -118,7 +118,7 @@ TOP_FINAL_INPUTS = flow/scripts/top_final_pre.tcl flow/scripts/top_final_report.
 
 $(eval $(call top_stamp,cts,$(TOP_CTS_INPUTS),$(TOP_STAMPS)/place.sha))
 $(eval $(call top_stamp,route,$(TOP_ROUTE_INPUTS),$(TOP_STAMPS)/cts.sha))
-$(eval $(call top_stamp,final,$(TOP_FINAL_INPUTS),$(TOP_STAMPS)/route.sha))
+$(eval $(call top_stamp,final,$(TOP_FINAL_INPUTS),$(TOP_STAMPS)/eco.sha))
 
 .PHONY: top-cts top-route top-final
 
@@ -131,9 +131,9 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha $(TOP_RESULTS)/3_place.odb
 
 # Global route, the tile clock balance with the flow's lbist-mode repair on its result, the
 # mbist-mode setup repair, then the capture-mode hold repair. Detailed routing starts only after the check of the global route passes.
-top-route: $(TOP_RESULTS)/5_route.odb
+top-route: $(TOP_RESULTS)/5_route_routed.odb
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.sha $(TOP_RESULTS)/4_cts.odb
+$(TOP_RESULTS)/5_route_routed.odb: $(TOP_STAMPS)/route.sha $(TOP_RESULTS)/4_cts.odb
 	$(TOP_ROUTE_ORFS) clean_route clean_finish
 	$(TOP_ROUTE_ORFS) do-5_1_grt
 	mv $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt_flow.odb
@@ -147,47 +147,36 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.sha $(TOP_RESULTS)/4_cts.odb
 	@cat $(TOP_REPORTS)/top_grt_capture.rpt
 	$(call top_route_run,top_route_check.tcl,top_route_check)
 	$(TOP_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(TOP_RESULTS)/5_route.odb $@
 
 top-final: $(TOP_RESULTS)/6_final.gds
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final.sha $(TOP_RESULTS)/5_route.odb
+$(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final.sha $(TOP_RESULTS)/5_eco.odb
 	$(TOP_ROUTE_ORFS) clean_finish
 	$(TOP_ROUTE_ORFS) do-finish do-gds
 	$(call top_route_run,top_final_report.tcl,top_final_report)
 	$(call top_run,top_image.tcl,top_image_routed,slow) OR_ARGS=-gui TOP_IMAGE_STAGE=routed
 
-# Hold repair on the routed database, a scripted ECO stage: the routed database is kept as
-# 5_route_routed.odb, and the repaired one takes its place as 5_route.odb for the final stage.
-TOP_ECO_INPUTS = flow/scripts/top_eco_hold.tcl
+# The scripted ECO stage on the routed database, with its own database and report: the tile
+# columns moved against the top's registers, then setup and hold repair, in one route
+# (flow/scripts/top_eco.tcl: 5_route_routed.odb to 5_eco.odb), which the final stage takes as
+# 5_route.odb. Each extraction runs in a session of its own (top_eco_extract.tcl).
+TOP_ECO_INPUTS = flow/scripts/top_eco.tcl flow/scripts/top_eco_columns.tcl flow/scripts/top_eco_route.tcl \
+  flow/scripts/top_eco_extract.tcl flow/scripts/top_eco_parasitics.tcl
 $(eval $(call top_stamp,eco,$(TOP_ECO_INPUTS),$(TOP_STAMPS)/route.sha))
+top_eco_extract = $(TOP_ROUTE_ORFS) run RUN_SCRIPT=flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=$(1) \
+  ECO_EXTRACT_ODB=$(TOP_RESULTS)/$(2) ECO_EXTRACT_SPEF=$(TOP_RESULTS)/$(3) $(4)
 
 .PHONY: top-eco
-top-eco: $(TOP_RESULTS)/5_eco.done
+top-eco: $(TOP_RESULTS)/5_eco.odb
 
-$(TOP_RESULTS)/5_eco.done: $(TOP_STAMPS)/eco.sha $(TOP_RESULTS)/5_route.odb
-	if [ ! -f $(TOP_RESULTS)/5_route_routed.odb ] || [ $(TOP_RESULTS)/5_route.odb -nt $(TOP_RESULTS)/5_eco.done ]; then
-	  cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_routed.odb
-	fi
-	$(call top_route_run,top_eco_hold.tcl,top_eco_hold)
-	@cat $(TOP_REPORTS)/top_eco_hold.rpt
-	touch $@
-
-# The tile columns moved against the top's registers on the routed database, a scripted ECO stage
-# like top-eco: it keeps 5_route_routed.odb and writes 5_route.odb. Not part of make signoff: its
-# only trial (run top-route-7) diverged in detailed route.
-TOP_ECO_CLOCK_INPUTS = flow/scripts/top_eco_clock.tcl
-$(eval $(call top_stamp,eco_clock,$(TOP_ECO_CLOCK_INPUTS),$(TOP_STAMPS)/route.sha))
-
-.PHONY: top-eco-clock
-top-eco-clock: $(TOP_RESULTS)/5_eco_clock.done
-
-$(TOP_RESULTS)/5_eco_clock.done: $(TOP_STAMPS)/eco_clock.sha $(TOP_RESULTS)/5_route.odb
-	if [ ! -f $(TOP_RESULTS)/5_route_routed.odb ] || [ $(TOP_RESULTS)/5_route.odb -nt $(TOP_RESULTS)/5_eco_clock.done ]; then
-	  cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_routed.odb
-	fi
-	$(call top_route_run,top_eco_clock.tcl,top_eco_clock)
-	@cat $(TOP_REPORTS)/top_eco_clock.rpt
-	touch $@
+$(TOP_RESULTS)/5_eco.odb: $(TOP_STAMPS)/eco.sha $(TOP_RESULTS)/5_route_routed.odb
+	rm -f $@ $(TOP_REPORTS)/top_eco.rpt
+	$(call top_eco_extract,top_eco_extract,5_route_routed.odb,5_route_routed.spef)
+	$(call top_route_run,top_eco.tcl,top_eco)
+	$(call top_eco_extract,top_eco_after,5_eco.odb,5_eco.spef,ECO_EXTRACT_REPORT=$(TOP_REPORTS)/top_eco.rpt ECO_EXTRACT_LABEL=after)
+	@cat $(TOP_REPORTS)/top_eco.rpt
+	cp $@ $(TOP_RESULTS)/5_route.odb
 
 # Hand-off views of both levels, collected in one folder
 HANDOFF_DIR = build/handoff

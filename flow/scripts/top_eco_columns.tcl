@@ -1,44 +1,20 @@
 # Top ECO: move the tile columns against the top's registers on the routed database
 #
-# The balance step sets the tile columns on global-route parasitics. On the extracted wires of run
-# top-route-7 the top's mean insertion came out 64 ps lower at SS than that estimate, and the end
-# columns' tiles then clocked late against the cluster ports' reference register: hold at the
-# cluster inputs, which run as plain wires onto the tiles' pins, missed by 39.3 ps at FF while the
-# cluster outputs kept 54 to 90 ps (runs/top_route_7.rst). Here each column's four kinds of path
-# across the tile edge are timed on the extracted wires at both corners, and the column delay cells
-# and the root delay cells are added or taken out so that the worst of them is as large as it can
-# be (a stage delay of each kind is measured on the same wires). A tile that clocks earlier by x gains x on hold at its cluster and spine inputs and loses x on
-# hold at its cluster and spine outputs; for setup it is the other way round. Only the new cells
-# move, and only the nets whose pins change lose their wires.
+# Sourced by top_eco.tcl: eco_columns_choose times and chooses, eco_columns_edit edits, inside
+# eco_begin and eco_finish (top_eco_route.tcl). The balance step sets the tile columns on
+# global-route parasitics. On the extracted wires of run top-route-7 the top's mean insertion came
+# out 64 ps lower at SS than that estimate, and the end columns' tiles then clocked late against
+# the cluster ports' reference register: hold at the cluster inputs, which run as plain wires onto
+# the tiles' pins, missed by 39.3 ps at FF while the cluster outputs kept 54 to 90 ps
+# (runs/top_route_7.rst). Here each column's four kinds of path across the tile edge are timed on
+# the extracted wires at both corners, and the column delay cells and the root delay cells are
+# added or taken out so that the worst of them is as large as it can be (a stage delay of each
+# kind is measured on the same wires). A tile that clocks earlier by x gains x on hold at its
+# cluster and spine inputs and loses x on hold at its cluster and spine outputs; for setup it is
+# the other way round. New cells go beside the cell that they follow.
 
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-set_thread_count $::env(NUM_CORES)
-read_db $::env(RESULTS_DIR)/5_route_routed.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-
-define_process_corner -ext_model_index 0 X
-proc read_routed_parasitics {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  exec sed -i {s:^\*DIVIDER /$:*DIVIDER |:} $spef
-  sta::set_path_divider |
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-  sta::set_path_divider /
-}
-read_routed_parasitics $::env(RESULTS_DIR)/5_eco_clock_before.spef
-set ::clock_tree_built 1
-source $::env(TOP_CTS_SDC)
-set_propagated_clock [all_clocks]
-# Bring the timing up to date, which the arrival queries below need
-worst_slack -max
-
-set ::report [open $::env(REPORTS_DIR)/top_eco_clock.rpt w]
-puts $::report "Tile column ECO on the routed top (flow/scripts/top_eco_clock.tcl), lbist mode, ps"
+proc eco_columns_choose {} {
+  uplevel #0 {
 
 # Worst slack of a set of paths at one corner, in ps
 proc worst {corner args} {
@@ -201,21 +177,13 @@ puts $::report $line
 puts "top eco clock:$line"
 flush $::report
 
+  }
+}
+
+proc eco_columns_edit {} {
+  uplevel #0 {
 # Edit the tree. Every present cell stays where it is; new cells go beside the cell they follow.
-remove_fillers
-set names_before [dict create]
-foreach inst [$block getInsts] {
-  dict set names_before [$inst getName] 1
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-set ::touched [dict create]
-proc touch {net} {
-  if {$net ne "NULL"} {
-    dict set ::touched [$net getName] 1
-  }
-}
+proc touch {net} {}
 set ::delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 
 # Take a buffer out: its loads move to its input net
@@ -271,65 +239,5 @@ foreach column $::columns {
     add_buffer_after $last tile_clock_delay_${column}_$number tile_clock_net_${column}_delay_$number
   }
 }
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
   }
 }
-check_placement -verbose
-puts $::report "  nets rerouted: [lsort [dict keys $::touched]]"
-
-# Reroute the touched nets, and any net that the router finds without pin access
-proc destroy_wires {names} {
-  foreach name $names {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-destroy_wires [dict keys $::touched]
-global_route -end_incremental
-set attempt 1
-while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_clock_drc.rpt -verbose 1} message]} {
-  if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
-    error "top eco clock: detailed route failed: $message"
-  }
-  set split [string last / $pin_name]
-  set inst [$block findInst [string map {\\ {}} [string range $pin_name 0 [expr {$split - 1}]]]]
-  if {$inst eq "NULL"} {
-    error "top eco clock: no instance for $pin_name"
-  }
-  set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
-  puts $::report "  detailed route attempt $attempt: no access point at $pin_name; net [$net getName] rerouted"
-  global_route -start_incremental
-  destroy_wires [list [$net getName]]
-  global_route -end_incremental
-  incr attempt
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-
-# Time the result on its own wires
-read_routed_parasitics $::env(RESULTS_DIR)/5_eco_clock_after.spef
-foreach column $::columns {
-  foreach entry [column_slacks $column] {
-    lassign $entry kind corner check slack sign
-    puts $::report [format "  after  column %d %-11s %-4s %-5s %7.1f" $column $kind $corner \
-      [expr {$check eq "min" ? "hold" : "setup"}] $slack]
-  }
-}
-foreach corner {slow fast} {
-  set line [format "  after  %-4s setup %7.1f, hold %7.1f" $corner [worst_slack -max -corner $corner] \
-    [worst_slack -min -corner $corner]]
-  puts $::report $line
-  puts "top eco clock:$line"
-}
-close $::report
-
-source flow/scripts/name_check.tcl
-check_unique_names
-write_db $::env(RESULTS_DIR)/5_route.odb

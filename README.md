@@ -282,9 +282,8 @@ it in the timing audits at SS.
 | `check-floorplan`, `check-floorplan-fault` | the floorplan and scan check, and its run on a damaged copy |
 | `check-top-floorplan`, `check-top-floorplan-fault` | the top's floorplan check, and its run on a damaged copy |
 | `tile-views` | the routed tile's LEF, GDS, netlist and Liberty per corner, for the top |
-| `top-cts`, `top-route`, `top-final`, `top-views` | the top's clock tree, routing (global route, the tile column balance, repairs in lbist, mbist and capture modes, detailed route), GDS and views |
-| `top-eco` | the hold repair on the routed top, as a stage of its own (written, not yet run) |
-| `top-eco-clock` | the tile columns moved against the top's registers on the routed top, as a stage of its own (its only trial diverged in detailed route; not in `make signoff`) |
+| `top-cts`, `top-route`, `top-final`, `top-views` | the top's clock tree, routing (global route, the tile column balance, repairs in lbist, mbist and capture modes, detailed route), GDS after the ECO stage, and views |
+| `top-eco` | the ECO stage on the routed top: the tile columns set again against the top's registers on the extracted wires, then setup and hold repair, in one incremental route (run top-eco-2); `top-final` builds on it |
 | `handoff` | collects the hand-off views of both levels in `build/handoff` |
 | `layout-checks`, `flat-timing`, `netlist-sim`, `xcheck` | the project's own checks, each with a `-fault` target; `layout-checks` includes `check-cluster-ports` |
 | `scan-defs` | the scan DEF and chain table of each level from its routed database, with `scan-defs-fault` |
