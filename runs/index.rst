@@ -194,11 +194,22 @@ Runs
    * - top-route-8
      - top
      - 48a1845
-     - routed, GDS (no sign-off yet)
-     - -5.0 (flow report)
+     - routed, GDS, sign-off (SIGNOFF FAIL)
+     - -5.0 (sign-off, SS)
      - -5.8
-     - -12.9 (FF -13.5), flow report
+     - -9.9 (SS), -18.1 (FF, shift), sign-off
      - 0
-     - 0 router markers
+     - 0 router markers; drc passes
      - 4,175.6
      - top_route_8.rst
+   * - top-eco-2
+     - top
+     - a2d0a4a
+     - ECO on top-route-8 (columns, setup and hold), GDS, sign-off
+     - +11.8 (ECO's extraction, SS)
+     - 0
+     - +11.8 (SS), +6.3 (FF), ECO's extraction, lbist
+     - not run (incremental)
+     - 0 router markers
+     - 4,185.2
+     - top_eco_2.rst

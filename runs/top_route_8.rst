@@ -46,12 +46,35 @@ The flow's final report (its own extraction, lbist mode)::
     top final:  instances 26674, taps 6996, fill and decap 54110, cell area 4175.6 um2
     top final: detailed route markers 0
 
-Not run on this database
-------------------------
+Sign-off on this database
+-------------------------
 
-``signoff run``, flat timing, the layout checks, ``make scan-defs`` and the
-views were not run on top-route-8 before the session's stop, so whether
-the clock slew, electrical and chain-definition misses of top-route-7 are
-closed is not known, and the sign-off figures in the README and
-``signoff/pending`` stay those of top-route-7. The final report's hold
-misses (-12.9 ps at SS, -13.5 ps at FF) were not read.
+``signoff run signoff/lbist_top.toml -j 10`` ran in full on top-route-8 as
+routed (117 min): SIGNOFF FAIL, 23 checks pass; clocks and record fail;
+mutants, equiv, rtl, slack and electrical open. Its lines for the items
+that did not pass::
+
+    slack setup/lbist/SS: -0.004973 ns (at least 0), u_map_ram3/rd_data[15]$_DFF_P_/QN to u_sched/map_data[15]$_DFF_P_/D; 2 of 21524 endpoints miss
+    slack hold/lbist/SS: -0.009913 ns (at least 0), scan_in[13] to u_map_ram3/rd_data[16]$_DFF_P_/SI; 1 of 21654 endpoints miss
+    slack hold/lbist/FF: -0.014783 ns (at least 0), scan_in[2] to u_sched/g_table[63].stored[16]$_DFF_P_/SI; 1518 of 21654 endpoints miss, by 5.132 ns in all
+    slack hold/shift/FF: -0.018082 ns (at least 0), scan_in[2] to u_sched/g_table[63].stored[16]$_DFF_P_/SI; 2518 of 21671 endpoints miss, by 11.67 ns in all
+    electrical slew/lbist/SS: 8 pins over; worst scan_lockup_4_1/Q 0.3533 ns (at most 0.32), u_sched/_14728_/A2 0.3354 ns (at most 0.32)
+    clocks pending/slew/*: nothing fails under the pending row lbist_top:clocks:slew/*: remove the row
+    record hold_slack_ns: -0.018082, recorded as -0.04131 (within 0.0178)
+
+(mbist and tap read as lbist; capture as shift; TT lies between SS and
+FF.) What the tree step's changes closed:
+
+- clock slew at TT: the row of top-route-7 (111.3 ps at ``u_mbist/log``)
+  has nothing left under it;
+- the cloned hclk mux's 0.6785 ns slew is gone; 8 pins stay over 0.32 ns
+  at SS, up to 0.3533 ns (a lockup latch output and scheduler pins);
+- hold at the end columns' cluster inputs went from -39.3 ps at FF to
+  -12.4 ps (``cluster7_obs_in[774]`` into ``u_tile7``, the fifth worst
+  path at FF in lbist mode is ``cluster3_obs_in[774]`` at -12.2 ps); the
+  worst hold at FF is now at the scan inputs (-14.8 ps in lbist, -18.1 ps
+  in shift);
+- setup at SS misses by 5.0 ps on two endpoints, from the map SRAM read
+  registers into ``u_sched/map_data``.
+
+The ECO of run top-eco-2 (``runs/top_eco_2.rst``) works on these misses.
