@@ -213,3 +213,14 @@ Runs
      - 0 router markers
      - 4,185.2
      - top_eco_2.rst
+   * - top-eco-3
+     - top
+     - f156757 (trial line, not merged)
+     - ECO with slew repair on top-route-8, GDS, sign-off of electrical and slack
+     - +6.8 (SS)
+     - 0
+     - -7.4 (FF), 3 endpoints
+     - not run (incremental)
+     - 0 router markers
+     - 4,188.4
+     - top_eco_3.rst

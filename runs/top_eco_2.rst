@@ -205,3 +205,30 @@ scan input's path into a top register therefore reads 41.8 ps less hold
 flat than in sign-off, and a cluster input's path into a tile gains in
 sign-off what the column move gave it but not in flat timing, where the
 reference moved with the tiles.
+
+Sign-off
+--------
+
+``signoff run signoff/lbist_top.toml -j 12 --record`` on the final stage's
+database (123 min)::
+
+    FAIL  slack        105 of 106 items passed, 416 s
+            fail pending/*: nothing fails under the pending row lbist_top:slack:*: remove the row
+    OPEN  electrical   25 of 31 items passed, 414 s
+            fail slew/lbist/SS: 8 pins over; worst scan_lockup_4_1/Q 0.3533 ns (at most 0.32), u_sched/_14728_/A2 0.3354 ns (at most 0.32)
+    PASS  clocks       34 of 34 items passed, 7346 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    figures: ... setup_slack_ns=0.01178 hold_slack_ns=0.00314 ...
+    SIGNOFF FAIL lbist_top (not signed off): 24 passed; failed: slack; open: mutants, equiv, rtl, electrical
+
+The run had started with the old pending list; its slack failure is the
+stale row. With the row removed, ``signoff run signoff/lbist_top.toml
+--only slack --out build/signoff/slack-top -j 4``::
+
+    PASS  slack        105 of 105 items passed, 609 s
+    figures: period_ns=0.8888 setup_slack_ns=0.01178 hold_slack_ns=0.00314
+
+Worst hold per mode and corner (its reports): +11.8 ps at SS and +6.3 ps
+at FF in lbist, mbist and tap; +3.1 ps at FF in shift and capture, at
+``cluster7_obs_in[774]`` into ``u_tile7``. Electrical, the ``tool:`` rows
+and mutants stay open as ``signoff/pending`` lists them.
