@@ -171,7 +171,15 @@ Clock trees
    after this step, on the balanced tree. Each
    SRAM takes its clock from the nearest ungated
    leaf of the register tree. Port budgets at both levels count from the
-   mean register arrival of the built tree. A tile whose registers run
+   register nearest the mean register arrival of the built tree, taken
+   over the level's own registers: at the top the tiles are hardened
+   blocks, and their registers do not count, as sign-off reads them. Flat
+   timing, which sees the tiles' registers too, counts the top's port
+   budgets from the same register, which it finds on the top with the
+   tiles as black boxes. Counted over every register of the strip, the
+   reference would move 41.8 ps earlier at SS and 9.0 ps at FF (run
+   top-eco-2), since the tiles' registers clock earlier than the top's by
+   the column step below. A tile whose registers run
    behind the top's loses hold on its cluster inputs, whose minimum input
    delay of 0 counts from the top's mean.
 
@@ -188,6 +196,26 @@ Clock trees
    and which only the clock can mend, came from -11.1 ps to about +11 ps
    of hold at FF, and the spine outputs' hold, which the hold repair after
    it mends on the top's side, went to -0.8 ps at SS.
+
+   The ECO stage runs in two rounds, each with one incremental route.
+   Round 1 sets the columns and repairs slew and capacitance (with the
+   flow's 20% margins), then setup and hold. A net that a repair splits
+   keeps the parasitics of its old wire in the session that split it, so
+   what it drives looks slower there than it is once routed (run
+   top-eco-3: three hold paths read +7.1 ps before the route and -7.4 ps
+   after it). Round 2 therefore repairs setup and hold again on round 1's
+   extracted wires, and routes only if something lies under its aims.
+
+   The tiles' timing views carry one delay per arc, the late one, so the
+   top timed on them, and sign-off, read a hold path that a tile launches
+   later than it is: on the 128 paths from the tiles' spine outputs into
+   the broadcast's return registers, flat timing read 18.1 to 22.4 ps less
+   hold at SS and 7.0 to 9.7 ps less at FF than the views (run
+   top-eco-2). Round 2 holds every path that a tile launches to the hold
+   aim plus 23 ps at SS and 10 ps at FF, by delay buffers at the
+   endpoints. The same spread lies on the paths into a tile's inputs,
+   whose hold the tile's own repair must cover; it is not yet given a
+   margin there.
 
    In the test modes the ``hclk`` and ``tck`` trees hang behind their test
    clock muxes. The core input of each mux takes a tap of the core tree near

@@ -157,23 +157,29 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final.sha $(TOP_RESULTS)/5_eco.odb
 	$(call top_route_run,top_final_report.tcl,top_final_report)
 	$(call top_run,top_image.tcl,top_image_routed,slow) OR_ARGS=-gui TOP_IMAGE_STAGE=routed
 
-# The scripted ECO stage on the routed database, with its own database and report: the tile
-# columns moved against the top's registers, then setup and hold repair, in one route
-# (flow/scripts/top_eco.tcl: 5_route_routed.odb to 5_eco.odb), which the final stage takes as
-# 5_route.odb. Each extraction runs in a session of its own (top_eco_extract.tcl).
+# The scripted ECO stage on the routed database, with its own databases and report, in two rounds
+# (flow/scripts/top_eco.tcl): round 1 moves the tile columns against the top's registers and
+# repairs slew, setup and hold in one route (5_route_routed.odb to 5_eco1.odb); round 2 repairs
+# setup and hold again on round 1's extracted wires (5_eco1.odb to 5_eco.odb), and writes its input
+# unchanged when nothing lies under its aims. The final stage takes the result as 5_route.odb.
+# Each extraction runs in a session of its own (top_eco_extract.tcl).
 TOP_ECO_INPUTS = flow/scripts/top_eco.tcl flow/scripts/top_eco_columns.tcl flow/scripts/top_eco_route.tcl \
   flow/scripts/top_eco_extract.tcl flow/scripts/top_eco_parasitics.tcl
 $(eval $(call top_stamp,eco,$(TOP_ECO_INPUTS),$(TOP_STAMPS)/route.sha))
 top_eco_extract = $(TOP_ROUTE_ORFS) run RUN_SCRIPT=flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=$(1) \
   ECO_EXTRACT_ODB=$(TOP_RESULTS)/$(2) ECO_EXTRACT_SPEF=$(TOP_RESULTS)/$(3) $(4)
+top_eco_round = $(TOP_ROUTE_ORFS) run RUN_SCRIPT=flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=top_eco$(1) \
+  ECO_ROUND=$(1) ECO_INPUT=$(2) ECO_SPEF=$(3) ECO_OUTPUT=$(4)
 
 .PHONY: top-eco
 top-eco: $(TOP_RESULTS)/5_eco.odb
 
 $(TOP_RESULTS)/5_eco.odb: $(TOP_STAMPS)/eco.sha $(TOP_RESULTS)/5_route_routed.odb
-	rm -f $@ $(TOP_REPORTS)/top_eco.rpt
+	rm -f $@ $(TOP_RESULTS)/5_eco1.odb $(TOP_REPORTS)/top_eco.rpt
 	$(call top_eco_extract,top_eco_extract,5_route_routed.odb,5_route_routed.spef)
-	$(call top_route_run,top_eco.tcl,top_eco)
+	$(call top_eco_round,1,5_route_routed.odb,5_route_routed.spef,5_eco1.odb)
+	$(call top_eco_extract,top_eco_extract1,5_eco1.odb,5_eco1.spef,ECO_EXTRACT_REPORT=$(TOP_REPORTS)/top_eco.rpt ECO_EXTRACT_LABEL=round1)
+	$(call top_eco_round,2,5_eco1.odb,5_eco1.spef,5_eco.odb)
 	$(call top_eco_extract,top_eco_after,5_eco.odb,5_eco.spef,ECO_EXTRACT_REPORT=$(TOP_REPORTS)/top_eco.rpt ECO_EXTRACT_LABEL=after)
 	@cat $(TOP_REPORTS)/top_eco.rpt
 	cp $@ $(TOP_RESULTS)/5_route.odb

@@ -82,18 +82,19 @@ flat-timing:
 	fi
 	echo "flat-timing: PASS in every mode at SS and FF"
 
-# The check must fail when one copy's parasitics go astray and when a path inside a copy is too slow
+# The check must fail when one copy's parasitics go astray, when a path inside a copy is too slow and
+# when the session that finds the port budgets' reference fails
 FLAT_FAULT_OUT = $(FLAT_OUT)/fault
 
 flat-timing-fault:
 	rm -rf $(FLAT_FAULT_OUT)
 	mkdir -p $(FLAT_FAULT_OUT)
-	for fault in path slack; do
+	for fault in path slack reference; do
 	  echo "flat-timing-fault: $$fault"
 	  $(call flat_run,tests/cases/flat_timing_fault.tcl,lbist,SS,$(FLAT_FAULT_OUT)/$$fault,FLAT_FAULT=$$fault)
 	done
 	wait
-	for fault in path slack; do
+	for fault in path slack reference; do
 	  out=$(FLAT_FAULT_OUT)/$$fault
 	  grep "^FAIL:" $$out.log || true
 	  if [ "$$(cat $$out.status)" = 0 ]; then
@@ -109,4 +110,8 @@ flat-timing-fault:
 	  echo "flat-timing-fault: the check did not find the slow path inside u_tile3"
 	  exit 1
 	fi
-	echo "flat-timing-fault: the check failed both faults, as it must"
+	if ! grep -q "^FAIL: the port reference session failed" $(FLAT_FAULT_OUT)/reference.log; then
+	  echo "flat-timing-fault: the check did not stop on the failed port reference session"
+	  exit 1
+	fi
+	echo "flat-timing-fault: the check failed all three faults, as it must"

@@ -31,6 +31,24 @@ proc result {key value} {
   flush $result_file
 }
 
+# The reference of a clock's port budgets: the register that the top's constraints name when the
+# tiles are hardened blocks, as in sign-off (::lbist_port_reference, from scripts/port_reference.tcl);
+# - where they name none
+proc port_reference {clock} {
+  if {![dict exists $::lbist_port_reference $clock]} {
+    error "the port reference names no register for $clock"
+  }
+  set name [dict get $::lbist_port_reference $clock]
+  if {$name eq "-"} {
+    return [list -clock $clock]
+  }
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "the port reference names $name, which is not in the flat netlist"
+  }
+  return [list -clock $clock -reference_pin $pin]
+}
+
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set tile_dir $::env(FLAT_TILE)
@@ -107,14 +125,19 @@ if {[catch {
 
   # Read the standard cells of all three threshold voltages and the SRAM macros. The kit's libraries
   # put timing groups on output pins, which OpenSTA reports thousands of times (message 1212).
+  # The sequential cells are read as sign-off reads them, from its copies beside the top's results:
+  # there the clock gates' clock arcs have no when condition, so that a gate whose enable or test
+  # enable is held at 1 passes the clock. With the kit's own copy the registers behind the gates
+  # had no clock in the shift and capture modes, and the port reference moved to another register.
   suppress_msg 1212
   set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+  set seq_dir $top_dir/liberty$lib_dir
   foreach vt {RVT LVT SLVT} {
     foreach file [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
-        OA_${vt}_${corner}_nldm_211120.lib.gz SEQ_${vt}_${corner}_nldm_220123.lib \
-        SIMPLE_${vt}_${corner}_nldm_211120.lib.gz] {
+        OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz] {
       read_liberty [need_file $lib_dir/asap7sc7p5t_$file]
     }
+    read_liberty [need_file $seq_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
   }
   foreach macro {fakeram_256x128 fakeram_256x64} {
     read_liberty [need_file $lib_dir/$macro.lib]
@@ -194,6 +217,63 @@ if {[catch {
       fail "$tile has [dict get $counts $tile] nets without parasitics"
     }
   }
+
+  # The port budgets count from the top's own registers, as in sign-off (specification, section
+  # Clocking): find them in a session with the tiles as black boxes, and give them to the constraints
+  progress "port reference"
+  set reference_file $out/port_reference.txt
+  file delete $reference_file
+  set reference_failed [catch {exec env REF_MODE=$mode REF_CORNER=$corner REF_TOP_NETLIST=$top_netlist \
+    REF_TOP_SPEF=[expr {$top_parasitics eq "none" ? "none" : "$top_parasitics/$corner.spef"}] \
+    REF_OUT=$reference_file FLOW_HOME=$::env(FLOW_HOME) REF_SEQ_DIR=$seq_dir \
+    [expr {[info exists ::env(FLAT_REFERENCE_STA)] ? $::env(FLAT_REFERENCE_STA) : "sta"}] \
+    -no_init -no_splash -exit scripts/port_reference.tcl 2>@1} reference_log]
+  set channel [open $out/port_reference.log w]
+  puts $channel $reference_log
+  close $channel
+  if {$reference_failed} {
+    error "the port reference session failed (log $out/port_reference.log)"
+  }
+  if {![file readable $reference_file]} {
+    error "the port reference session wrote no $reference_file (log $out/port_reference.log)"
+  }
+  set ::lbist_port_reference [dict create]
+  set channel [open $reference_file]
+  foreach line [split [string trim [read $channel]] "\n"] {
+    if {[llength $line] != 2} {
+      error "unparsed line in $reference_file: $line"
+    }
+    dict set ::lbist_port_reference {*}$line
+    progress "port budgets of [lindex $line 0] count from [lindex $line 1]"
+    result reference_[lindex $line 0] [lindex $line 1]
+  }
+  close $channel
+  if {![dict exists $::lbist_port_reference core_clk]} {
+    error "$reference_file names no register for core_clk"
+  }
+  # Read the constraints as written, with every at_mean_arrival of the port file replaced by
+  # port_reference, in copies written beside the results
+  set channel [open constraints/lbist_top_ports.sdc]
+  set text [read $channel]
+  close $channel
+  set count [regsub -all {\mat_mean_arrival\M} $text port_reference text]
+  if {$count != 3} {
+    error "constraints/lbist_top_ports.sdc calls at_mean_arrival $count times, and flat timing replaces 3"
+  }
+  set channel [open $out/lbist_top_ports.sdc w]
+  puts -nonewline $channel "# Written by scripts/flat_timing.tcl from constraints/lbist_top_ports.sdc, with port_reference\n$text"
+  close $channel
+  set channel [open $sdc]
+  set text [read $channel]
+  close $channel
+  set count [regsub -all -line {^source constraints/lbist_top_ports\.sdc$} $text "source $out/lbist_top_ports.sdc" text]
+  if {$count != 1} {
+    error "$sdc sources constraints/lbist_top_ports.sdc $count times, and flat timing expects 1"
+  }
+  set sdc $out/lbist_top_$mode.sdc
+  set channel [open $sdc w]
+  puts -nonewline $channel "# Written by scripts/flat_timing.tcl from constraints/lbist_top_$mode.sdc\n$text"
+  close $channel
 
   # Read the top's constraints on the built trees, and keep what they print
   set ::clock_tree_built 1

@@ -10,12 +10,12 @@
 #
 # eco_begin takes the fillers out, starts the incremental global route before the first edit, so
 # that it sees every net that the edit makes or changes, records every net's terminals and every
-# cell, and holds every present cell in place. eco_finish legalises the new and resized cells
-# only, takes the wires off every net whose terminals changed or whose cells were added, resized or
-# moved, routes them globally and in detail with the flow's own arguments, takes the wires off a
-# net whose pin the router finds without an access point (DRT-1231) and routes again, repairs
-# antennas as the flow's detailed route does, stops on any marker left, fills and writes the
-# database (output).
+# cell, and holds every present cell in place. eco_finish frees the resized cells, which may have
+# grown into their neighbours, legalises the new and resized cells only, takes the wires off every
+# net whose terminals changed or whose cells were added, resized or moved, routes them globally and
+# in detail with the flow's own arguments, takes the wires off a net whose pin the router finds
+# without an access point (DRT-1231) and routes again, repairs antennas as the flow's detailed
+# route does, stops on any marker left, fills and writes the database (output).
 
 source flow/scripts/name_check.tcl
 
@@ -65,6 +65,14 @@ proc eco_destroy_wires {names} {
 # tag names the stage in messages and reports; report is an open channel
 proc eco_finish {tag report output} {
   set block [ord::get_db_block]
+  # A resized cell may have grown into its neighbours: it moves, as a new cell does
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $::eco_masters $name]
+        && [dict get $::eco_masters $name] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
   detailed_placement
   set touched [dict create]
   set added 0

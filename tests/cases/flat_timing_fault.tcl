@@ -38,4 +38,11 @@ proc set_propagated_clock {args} {
   puts "fault: [get_full_name $from] to [get_full_name $to] set to 10 ns"
 }
 
+# Run the port reference session with a program that only fails (reference), so that no register
+# is named for the port budgets
+if {$fault eq "reference"} {
+  set ::env(FLAT_REFERENCE_STA) false
+  puts "fault: the port reference session runs false"
+}
+
 source scripts/flat_timing.tcl
