@@ -660,4 +660,12 @@ cannot carry:
 
 Paths between the top and the tiles are therefore signed off flat
 (``make flat-timing``), and hold at the block's outputs should be checked
-with the handed-off netlist and SPEF.
+with the handed-off netlist and SPEF. Flat timing counts the top's port
+budgets from the register that the top's constraints name when the tiles
+are hardened blocks, which is sign-off's reference register; over every
+register of the strip the reference would lie 41.8 ps earlier at SS (run
+top-eco-2). The top's ECO stage holds each hold path that a tile launches
+to 23 ps (SS) and 10 ps (FF) above the hold aim on the views, for the
+spread of the tiles' outputs (18.1 to 22.4 ps at SS and 7.0 to 9.7 ps at
+FF into ``u_bcast/return_data``, run top-eco-2); the paths into the tiles'
+inputs have no such margin yet.

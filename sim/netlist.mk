@@ -8,7 +8,7 @@ SIM_TOP_NETLIST ?= build/top/results/asap7/lbist_top/base/6_final.v
 SIM_TILE_CHAINS ?= build/tile/scan/lbist_tile_chains.txt
 SIM_TOP_CHAINS ?= build/top/scan/lbist_top_chains.txt
 SIM_OUT ?= build/sim
-SIM_HANDOFF_RUNS ?= march_tap short_group one_group
+SIM_HANDOFF_RUNS ?= march_tap short_group one_group unknown
 SIM_TIMEOUT ?= 3600
 
 SIM_CELLS ?= $(SIM_OUT)/asap7_cells.v
@@ -111,7 +111,10 @@ scan-sim-top: $(SIM_TOP_SCAN_BIN)
 # Hand-off runs of the top testbench
 # one_group is the session of exactly one pattern group (96 cycles on phase 3),
 # loaded and started over AHB-Lite and compared with the model's golden entry.
-# short_group adds two sessions of five groups of 64 to 72 cycles each.
+# short_group adds two sessions of five groups of 64 to 72 cycles each. unknown
+# runs a session of four groups with masked unknown bits twice, the second time
+# with one open observation bit of tile 3 flipped in group 1, which must fail
+# the compare in tile 3 alone (failing-tile mask 0x08).
 handoff-sim: $(SIM_HANDOFF_BIN)
 	@failed=""
 	for run in $(SIM_HANDOFF_RUNS); do

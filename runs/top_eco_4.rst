@@ -1,0 +1,181 @@
+Run top-eco-4: the ECO stage in two rounds, and the views' hold spread
+=====================================================================
+
+The ECO stage of commit 7543e2f (``make top-eco``) on main's build folder,
+from run top-route-8's routed database, at 8 threads; then ``make
+top-final`` and sign-off. Diagnostics were read on run top-eco-2's sign-off
+netlists and parasitics (``build/signoff``) and on run top-eco-3's copy.
+
+Why top-eco-3 lost hold at FF
+-----------------------------
+
+Run top-eco-3 put ``repair_design`` ahead of the timing repair. Three hold
+paths at FF that the session read at +7.1 ps came out at -7.4 ps once
+routed. The worst one, timed on the database before and after the ECO with
+its own extraction (FF, lbist mode)::
+
+    before:  u_sched/place4131/Y (BUFx6f)  fanout 21, 42.1 fF, 16.6 ps;  u_sched/_15917_/Y (AND4x1) 45.9 ps;  slack +21.8
+    after:   u_sched/place4131/Y (BUFx6f)  fanout  4, 10.6 fF, 15.4 ps;  u_sched/_15917_/Y (AND4x1) 18.0 ps;  slack  -7.4
+
+The capture register clocks 82 ps after the launching one (411.0 against
+328.7 ps) in both. ``repair_design`` split the 21-load net of
+``place4131``, and the session kept the split net's old parasitics (those
+of the whole 21-load wire) until the route, so it still saw the slow edge
+at the AND4 and judged the path by it. Once routed, the AND4 was 27.9 ps
+faster. The fix is a second round on the routed result's own extraction
+(``ECO_ROUND=2`` in ``flow/scripts/top_eco.tcl``), which repairs setup and
+hold again on true wires, and routes only when something lies under its
+aims.
+
+The views' hold spread
+----------------------
+
+The tiles' Liberty views carry one delay per arc, the late one. Flat
+timing of run top-eco-2 (with the port reference of the next section)
+failed hold at SS from ``u_tile7/u_seq/sig_data[12]`` into
+``u_bcast/return_data[124]`` at -10.1 ps, where sign-off reads +11.8 ps
+for the same endpoint. All 128 endpoints ``u_bcast/return_data[*]/D`` were
+timed with the top's SPEF both flat (with the tile's netlist and SPEF in
+each copy) and on the tile's views, at SS and FF, in lbist mode:
+
+=======  ================================  ======================
+corner   views minus flat, hold slack      worst flat hold slack
+=======  ================================  ======================
+SS       18.1 to 22.4 ps (median 19.5)     -10.1 ps (return_data[124])
+FF       7.0 to 9.7 ps (median 8.7)        +2.3 ps (return_data[92])
+=======  ================================  ======================
+
+The tile alone, timed with sign-off's tile netlist and SPEF at SS with no
+derate and a 30 ps clock edge, gives ``sig_data[12]`` an early arrival of
+339.0 ps (falling) and a late one of 363.3 ps (rising); the view's arc reads
+about 358 ps falling and 362 ps rising at that load. A view written with
+the derates set to 1 came out byte for byte the same, so the derates are
+not the cause; the single table is. *Integration*, section Timing views,
+already names this spread (up to 21.3 ps at SS at the tile's ``cp_out``).
+
+Round 2 therefore holds every hold path that a tile launches to the hold aim
+(+5 ps) plus 23 ps at SS and 10 ps at FF, the largest spread rounded up, by
+delay buffers at the endpoints where setup allows. The same spread lies on
+the paths into the tiles' inputs, which the top cannot mend (the cluster
+ports' nets are held, and the paths end inside the tile).
+
+Flat timing's port reference
+----------------------------
+
+Flat timing read the top's constraints with the tiles' registers visible,
+so the helper that the constraints call for the port budgets' reference
+took its mean over every register of the strip and named a register in
+``u_tile1`` (590.2 ps at SS, against 632.0 ps for sign-off's register in
+the top). ``scripts/port_reference.tcl`` now finds the reference on the top
+with the tiles as black boxes, as sign-off reads them, and flat timing reads
+copies of the constraints whose port file asks ``port_reference`` in place
+of ``at_mean_arrival``. On run top-eco-2's netlists the reference registers
+equal sign-off's own (its ``reference`` rows): in lbist mode at SS
+``u_sched/g_wide_golden.lower_half[39]`` for ``core_clk``,
+``u_ahb/state[5]`` for ``hclk`` and ``u_tap/state_q[0]`` for ``tck``; in
+shift mode at FF ``u_map_ram1/wd_q[80]``.
+
+That last one matched only after a second change. With the kit's own
+sequential Liberty, the clock gates' clock arcs carry a ``when`` condition,
+and with ``scan_en`` held at 1 (shift and capture) OpenSTA passes no clock
+through them: every register behind a clock gate had no clock in those
+modes, flat timing did not time them, and the reference went to another
+register (``u_tap/u_crossing/u_reset_ack_sync/gen_bit[0].second_stage``).
+Flat timing now reads the sequential cells from sign-off's copies beside
+the top's results, whose clock gates have no ``when``. Flat timing's shift
+and capture results before this commit left those registers out; this is a
+weakness of the earlier runs' figures.
+
+On run top-eco-2, with both changes, the scan-input misses of the old
+reference are gone (lbist at SS: -29.1 ps before), and the two misses left
+are those of the views' spread::
+
+    lbist  SS  hold -10.1 ps  u_tile7/u_seq/sig_data[12] -> u_bcast/return_data[124]
+    shift  FF  hold  -3.6 ps  cluster7_obs_in[774] -> u_tile7/u_compactor/obs[774]
+
+``make flat-timing-fault`` fails all three of its faults, the new one being
+a port reference session that fails::
+
+    FAIL: u_tile5 has 23351 nets without parasitics
+    FAIL: setup slack -10225.5 ps in mode lbist at SS, from u_tile3/u_seq/run$_SDFFE_PN0P_/QN to u_tile3/u_cpdrv/cp_out[49]$_SDFF_PN0_/D
+    FAIL: the port reference session failed (log .../fault/reference/port_reference.log)
+    flat-timing-fault: the check failed all three faults, as it must
+
+The stage's run
+---------------
+
+``build/top/reports/asap7/lbist_top/base/top_eco.rpt`` (lbist mode, ps;
+the 32 lines of column timing left out)::
+
+    round 1: 5_route_routed.odb to 5_eco1.odb
+      before   slow setup     -5.0, hold   -12.9, hold tns     -14.2
+      before   fast setup    157.4, hold   -13.5, hold tns   -3493.2
+      stage delay slow: root delay cell 52.3, column delay cell 41.9
+      stage delay fast: root delay cell 24.1, column delay cell 22.2
+      chosen: 0 root delay cells added, column delay cells changed by -1 -1 -1 -1, predicted worst -0.8
+      design   slow setup     -5.0, hold   -12.9, hold tns     -14.2
+      repaired slow setup     11.7, hold    11.1, hold tns       0.0
+      repaired fast setup    157.4, hold     7.1, hold tns       0.0
+      cells added 175, resized 16, moved 0; nets rerouted 389
+      detailed route markers 0
+      round1  slow setup      6.8, hold    10.9, hold tns       0.0
+      round1  fast setup    163.0, hold    -7.4, hold tns     -15.3
+    round 2: 5_eco1.odb to 5_eco.odb
+      tile-launched hold margin: 23 ps at SS, 10 ps at FF
+      repaired slow setup     11.3, hold    10.9, hold tns       0.0
+      repaired fast setup    163.0, hold     7.5, hold tns       0.0
+      pass 1: delay buffer at u_bcast/return_data[124]$_DFF_P_/D (slow hold 11.6, held to 28.0; setup 652.8)
+      (10 more at u_bcast/return_data[*], slow hold 20.4 to 28.0)
+      cells added 24, resized 2, moved 0; nets rerouted 53
+      detailed route markers 0
+      after   slow setup     11.3, hold    11.3, hold tns       0.0
+      after   fast setup    163.1, hold     7.6, hold tns       0.0
+
+Round 1 repeated run top-eco-3 exactly (the same edits, and the router's
+1,974, 709, 687, 3 and 0 violations in passes 0 to 4, 34 min), with the
+same three hold misses at FF once extracted. Its slew repair found 49 slew
+violations with the flow's 20% margin, resized 13 cells and inserted 39
+buffers, and the hold repair inserted 136 hold buffers (``top_eco1.log``:
+RSZ-0034, RSZ-0039, RSZ-0038, RSZ-0032). Round 2 mended
+the three misses with 13 hold buffers and added 11 delay buffers on the
+tile-launched paths into ``u_bcast/return_data``; the router took 414,
+294, 289 and 0 violations in passes 0 to 3 (30 min). At the session's
+single-corner extraction no path into ``return_data`` fell under the FF
+margin. The final stage (``make top-final``, 8 min): 26,869 instances,
+4,190.2 um2 of cells, setup +11.3 ps and hold +11.3 ps at SS, hold +7.6 ps
+at FF (lbist mode, extracted parasitics), 0 router markers.
+
+.. image:: images/top_eco_4.png
+   :alt: run top-eco-4, the routed strip top
+
+The tile's build folder
+-----------------------
+
+The tile's build folder on this machine held the stages of trial
+tile-route-3 with tile-route-2's final database and views put back by hand,
+so ``make tile-views`` would have rebuilt the tile. The tile was rebuilt
+from an empty folder at commit e4ac0e1 (``make tile-views`` with its own
+work folder, 8 threads) and compared with tile-route-2's views: the three
+Liberty views, the LEF and both netlists are equal byte for byte, and the
+GDS differs only in the 816 bytes of its structures' dates (same size,
+30,947,468 bytes). The rebuilt folder replaced the old one; ``make
+tile-views`` now keeps every stage (``inputs unchanged``). The tile's
+database hash in the views' record changed with the dates, so the tile's
+sign-off was run again on it.
+
+The stamp
+---------
+
+Round 1 ran from the script as it stood when the make started; its edits
+and route are those of run top-eco-3 (175 cells added, 16 resized, 389 nets
+rerouted; 1,974, 709, 687, 3 and 0 violations), and its fallback inserted
+nothing. The round-2 code was then changed while round 1 routed (the
+tile-launched margin, and the 3 passes of delay buffers). The session had
+read its script only up to the route, and went on in the changed file after
+``write_db``, where it stopped on a comment line (``invalid command name
+"buffers"``); ``5_eco1.odb`` had been written, with 0 router markers. The
+rest of the stage (round 1's extraction, round 2, the extraction after,
+the copy to ``5_route.odb``) ran by hand with the make's own command lines,
+then the stage's content stamp was renewed and its outputs touched. The
+committed script gives round 1 no tile-launched margin (``view_margin`` is 0
+in round 1), so a rerun from committed files repeats round 1 as it ran.
