@@ -224,3 +224,36 @@ Runs
      - 0 router markers
      - 4,188.4
      - top_eco_3.rst
+   * - tile-rebuild-s12
+     - tile
+     - e4ac0e1
+     - tile rebuilt from an empty folder to views, 8 threads
+     - views identical to tile-route-2's (Liberty, LEF, netlists byte for byte; GDS apart from its dates)
+     - 0
+     - as tile-route-2
+     - 0
+     - as tile-route-2
+     - as tile-route-2
+     - top_eco_4.rst
+   * - top-eco-4
+     - top
+     - 7543e2f
+     - ECO in two rounds on top-route-8 (columns, slew, setup, hold; then setup, hold and tile-launched margin), GDS, sign-off
+     - +11.3 (sign-off, SS)
+     - 0
+     - +3.1 (FF, shift and capture), +7.1 (FF, lbist), sign-off
+     - not run (incremental)
+     - 0 router markers
+     - 4,190.2
+     - top_eco_4.rst
+   * - tile-input-hold
+     - tile
+     - 9dd565a (trial line, not merged)
+     - tile with a 10 ps input hold margin, rebuilt to views
+     - +67.2 (SS)
+     - 0
+     - +11.5 (FF)
+     - 0
+     - 0 router markers
+     - 4,074.9
+     - top_eco_4.rst

@@ -179,3 +179,87 @@ the copy to ``5_route.odb``) ran by hand with the make's own command lines,
 then the stage's content stamp was renewed and its outputs touched. The
 committed script gives round 1 no tile-launched margin (``view_margin`` is 0
 in round 1), so a rerun from committed files repeats round 1 as it ran.
+
+Sign-off
+--------
+
+``signoff run signoff/lbist_top.toml -j 10 --record`` on the final
+database (110 min), with ``signoff run signoff/lbist_tile.toml -j 4
+--record`` on the rebuilt tile beside it::
+
+    SIGNOFF PASS lbist_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    FAIL  electrical   30 of 32 items passed
+            fail pending/slew/*: nothing fails under the pending row lbist_top:electrical:slew/*: remove the row
+            fail port_buffers: 13320 ports meet logic with no buffer or pad between ... [open: tool: ...]
+    PASS  slack        105 of 105 items passed
+    FAIL  levels       0 of 1 items passed
+            fail lbist_tile: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL lbist_top (not signed off): 24 passed; failed: electrical, levels; open: mutants, equiv, rtl
+
+Worst slack per mode and corner, from the run's ``timing/*/*/sta.tsv``:
+
+=======================  ==============  ==========================================
+mode                     setup (ps)      hold (ps), endpoint
+=======================  ==============  ==========================================
+lbist, mbist, tap SS     +11.3           +12.1, u_map_ram3/rd_data[16]/SI
+lbist, mbist, tap TT     +214.2          +12.3, u_sched/staging[13]/SI
+lbist, mbist, tap FF     +289.4          +7.1, u_tile7/obs_in[774]
+shift, capture SS        +823.2          +10.5, u_map_ram3/rd_data[16]/SI
+shift, capture TT        +845.3          +9.8, u_sched/staging[13]/SI
+shift, capture FF        +855.2          +3.1, u_tile7/obs_in[774]
+=======================  ==============  ==========================================
+
+No slew miss is left (the row is removed from ``signoff/pending``). The
+levels failure came from running the two sign-offs side by side: the
+tile's run empties its folder when it starts, and the top's run found no
+tile report then. The tile's report says PASS on the same GDS (sha256
+eeaac933...). ``signoff run signoff/lbist_top.toml --only electrical,levels
+--out build/signoff/check-top`` afterwards (9 min)::
+
+    OPEN  electrical   30 of 31 items passed   (port_buffers, the tool: row)
+    PASS  levels       1 of 1 items passed
+
+Own checks on top-eco-4
+-----------------------
+
+With the rebuilt tile (its own sign-off passed again, 27 checks):
+
+* ``make layout-checks``: passes (SLVT 16.6% at the top, spine-edge skew
+  19.9 to 29.3 ps at SS and 23.1 to 39.2 ps at FF, 13,320 of 13,320
+  cluster ports).
+* ``make netlist-sim``: scan shift on all 32 chains, and the hand-off runs
+  ``march_tap``, ``short_group``, ``one_group`` and ``unknown`` pass on the
+  final netlists (zero delay, Verilator).
+* ``make xcheck``: passes. ``make handoff``: passes, with the scan
+  definitions of both levels.
+* ``make flat-timing`` (``build/flat_timing/summary.txt``)::
+
+    mode     corner   setup_ps    hold_ps  result  worst hold path
+    lbist    SS           11.3        9.2    PASS  u_tile4/u_seq/sig_data[14] -> u_bcast/return_data[78]
+    lbist    FF          163.1        0.4    PASS  cluster7_obs_in[774] -> u_tile7/u_compactor/obs[774]
+    mbist    SS/FF      (as lbist)               PASS
+    tap      SS/FF      (as lbist)               PASS
+    shift    SS          200.7        9.2    PASS
+    shift    FF          329.4       -3.6    FAIL  cluster7_obs_in[774] -> u_tile7/u_compactor/obs[774]
+    capture  SS          200.7        9.2    PASS
+    capture  FF          329.4       -3.6    FAIL  cluster7_obs_in[774] -> u_tile7/u_compactor/obs[774]
+
+  The tile-launched paths now pass at SS (+9.2 ps, against -10.1 ps on
+  top-eco-2). The miss left is an end column's cluster input at FF, which
+  sign-off reads at +3.1 ps on the views.
+
+Trial: a hold margin at the tile's inputs
+-----------------------------------------
+
+Trial branch ``tile-input-hold`` (commit 9dd565a, not merged) gives the
+tile's inputs from the top (``obs_in``, ``map_*``, ``cmd_*``) a minimum
+input delay of -10 ps, 10 ps more than the specification's budget, and was
+built from an empty folder to views in a build folder of its own: 24,579
+instances (one more than tile-route-2), setup +67.2 ps at SS, hold +11.5 ps
+at FF. The tile alone holds ``obs_in[774]`` at +26.3 ps at FF (tile-route-2's
+sign-off), so the margin found almost nothing to repair. The top's miss at
+that input comes from the end column's clock in the top (the ECO moves a
+column in whole BUFx4 steps, 22.2 ps at FF) and the views' spread, and a
+tile margin large enough to cover it (about 35 ps at FF, twice that at SS)
+would cost the ``obs_in`` setup paths more than they have. Not kept; its
+sign-off was not run. Next: a finer step for the end columns.
