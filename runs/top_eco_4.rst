@@ -248,6 +248,29 @@ With the rebuilt tile (its own sign-off passed again, 27 checks):
   top-eco-2). The miss left is an end column's cluster input at FF, which
   sign-off reads at +3.1 ps on the views.
 
+View check
+----------
+
+``make view-check`` on the hand-off of top-eco-4 first failed at the top at
+TT: ``hold: views session 6.4 ps, sign-off 12.3 ps`` (limit 5 ps). The
+views session records its slack on the constraints without driving cells,
+and its worst hold was then an AHB-Lite input (``ahb_haddr[7]`` into
+``u_ahb/phase_word[5]``, 6.4 ps; sign-off 17.0 ps at that endpoint), whose
+ideal edge the dropped driving cell would have slowed. The top's views
+session (``flow/scripts/top_views.tcl``) now gives the driving cells back
+after writing the model and records the slack on the constraints as
+sign-off reads them. The Liberty views came out byte for byte the same
+(typ compared). Run again::
+
+    view check lbist_top SS: hold: views session 12.1 ps, sign-off 12.1 ps
+    view check lbist_top TT: hold: views session 12.3 ps, sign-off 12.3 ps
+    view check lbist_top FF: hold: views session 7.1 ps, sign-off 7.1 ps
+    view-check: PASS, both levels at SS, TT and FF
+
+Every port agrees with flat within 2 ps at both levels and corners (largest
+1.9 ps, ``ahb_hrdata[7]`` at SS). The tile's views session still records
+without its driving cells (3.7 ps from sign-off at most, within the limit).
+
 Trial: a hold margin at the tile's inputs
 -----------------------------------------
 

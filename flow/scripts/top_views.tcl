@@ -41,7 +41,10 @@ report_parasitic_annotation
 # Read the lbist constraints on the built tree without their driving cells, which
 # write_timing_model would count into every arc
 rename set_driving_cell project_set_driving_cell
-proc set_driving_cell {args} {}
+set ::dropped_driving_cells {}
+proc set_driving_cell {args} {
+  lappend ::dropped_driving_cells $args
+}
 set ::clock_tree_built 1
 source constraints/lbist_top_lbist.sdc
 rename set_driving_cell {}
@@ -52,11 +55,23 @@ set_propagated_clock [all_clocks]
 # timer keeps the nets' reduced models from then
 read_parasitics $spef
 
+# Write the model on freshly read parasitics. After any timing update write_timing_model keeps the
+# derated delays, although it sets the derates aside, and every arc then came out 5% slow.
+read_parasitics $spef
+write_timing_model -library_name lbist_top_$corner -cell_name lbist_top \
+  [file join $views_dir lbist_top_$corner.lib]
+
 # Record the session's slack, its database and the tile view that it loaded, which the view check
-# holds against sign-off
+# holds against sign-off. The driving cells are given back first, so that the record reads the
+# constraints as sign-off does: without them, the session's worst hold at TT in run top-eco-4 was an
+# AHB-Lite input whose ideal edge made it 10.6 ps faster (6.4 ps against sign-off's 12.3 ps).
+set hold_without [worst_slack -min]
+foreach arguments $::dropped_driving_cells {
+  set_driving_cell {*}$arguments
+}
 set setup [worst_slack -max]
 set hold [worst_slack -min]
-puts [format "top views: %s, setup %.1f ps, hold %.1f ps" $corner $setup $hold]
+puts [format "top views: %s, setup %.1f ps, hold %.1f ps (%.1f ps without the driving cells)" $corner $setup $hold $hold_without]
 report_checks -path_delay min -group_path_count 5 -format end
 set record [open [file join $views_dir lbist_top_$corner.slack] w]
 puts $record "setup $setup"
@@ -64,12 +79,6 @@ puts $record "hold $hold"
 puts $record "odb [lindex [exec sha256sum $::env(RESULTS_DIR)/6_final.odb] 0]"
 puts $record "tile_lib [lindex [exec sha256sum [lsearch -inline $libs */lbist_tile_$corner.lib]] 0]"
 close $record
-
-# Write the model on freshly read parasitics. After any timing update write_timing_model keeps the
-# derated delays, although it sets the derates aside, and every arc then came out 5% slow.
-read_parasitics $spef
-write_timing_model -library_name lbist_top_$corner -cell_name lbist_top \
-  [file join $views_dir lbist_top_$corner.lib]
 
 # Abstract and netlists once, from the slow session: one without fill and supplies for timing and
 # simulation, one with every cell and the supply pins for LVS and power

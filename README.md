@@ -150,7 +150,9 @@ Closed:
   handoff`, which passed on run top-eco-4 and the rebuilt tile); `make
   view-check` times every port through each view against flat within 2 ps
   and each view session against sign-off within 5 ps, and fails on a view
-  written without wires (`view-check-fault`). VIEWCHECK_LINE
+  written without wires (`view-check-fault`). It passes on top-eco-4 and the
+  rebuilt tile (largest port difference 1.9 ps; session and sign-off equal at
+  the top).
 - The project's own checks, each with a fault target that must fail: SLVT
   share, tile utilization, plain channel width, clock skew and insertion and
   the cluster-port wiring (`make layout-checks`, all pass on top-eco-4),
