@@ -119,7 +119,7 @@ Closed:
   the head of its chain, and the constrained check passes in every mode.
 - The tile to GDS with SIGNOFF PASS, and its views for the top, one corner per
   session (`make tile-views`).
-- The top to GDS (`make top-final`, run top-eco-2) with no router markers,
+- The top to GDS (`make top-final`, run top-eco-4) with no router markers,
   after global placement kept the spine channel's last 24 um before the
   centre block free at each end (run top-route-6's router had left every
   marker there). Leaf clock buffers stand on their registers, clock gates
@@ -232,8 +232,9 @@ is copied into the repository.
 The test command is `make ci`, which `.ci/run` calls. It takes about 23
 minutes on 15 cores (17 of 17 steps passed on a clean clone of 943c6cd, with
 a top route running beside it, and again on a clean clone of f86c08e in
-about 28 minutes beside a top sign-off run, and on a clean clone of a2d0a4a in
-31 minutes beside a top sign-off run and an ECO route). It regenerates the model's vectors and compares them
+about 28 minutes beside a top sign-off run, on a clean clone of a2d0a4a in
+31 minutes beside a top sign-off run and an ECO route, and on a clean clone of 59b8956 in
+23 minutes). It regenerates the model's vectors and compares them
 with the committed ones, runs `signoff run --only lock,design,bench`,
 `--only coverage` and `--only mutants` at both levels, the tile flow through
 detailed placement (which fails on an unconstrained endpoint, a constraint
