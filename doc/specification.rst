@@ -187,15 +187,42 @@ Clock trees
    extraction does (64 ps at SS in run top-route-7), so the columns are
    set once more on the routed database, in the ECO stage, on the
    extracted wires. Each column's four kinds of path across the tile edge
-   (cluster inputs and outputs, spine inputs and outputs) are timed at SS
-   and FF, a column delay cell and a root delay cell are measured on the
-   same wires, and each column takes out or adds the delay cells that give
-   the largest worst slack over all four kinds at both corners. Run
-   top-eco-2 took one BUFx4 out of every column (41.9 ps at SS, 22.2 ps at
-   FF): the cluster inputs, which run as plain wires onto the tiles' pins
-   and which only the clock can mend, came from -11.1 ps to about +11 ps
-   of hold at FF, and the spine outputs' hold, which the hold repair after
-   it mends on the top's side, went to -0.8 ps at SS.
+   (cluster inputs and outputs, spine inputs and outputs) are timed in
+   every mode (lbist, mbist, tap, shift, capture) at SS and FF, each mode
+   and corner in a session of its own as sign-off times them, and the
+   worst over the modes counts. The cluster ports' budgets count from a
+   reference register that differs between modes: in shift and capture it
+   clocks later than in lbist, and an end column's cluster input had 3.3 ps
+   less hold at FF there (run top-route-8's routed database). The delay
+   of a root delay cell, and for each column and each flavour (RVT, LVT,
+   SLVT) the delay of its first delay cell, the mean delay of the others
+   and the arrival at the tiles' clock pin, are measured on the same
+   wires. The first cell takes the slow edge of the long wire before it
+   (column 0: 38.9 ps at FF against 18.7 ps for the second), so a cell
+   taken out or added counts at the others' delay, and a change of flavour
+   at the pin's change, which includes the sharper edge that the next
+   stage sees. A column's cells all take one flavour, so that a column
+   moves in steps of about a third of a BUFx4 (column 3's second cell is
+   34.4 ps at SS and 18.0 ps at FF in RVT, 22.9 and 14.6 ps in SLVT). The root cells added and each column's count and
+   flavour are those that give the largest worst margin over every column,
+   kind and corner. The margins: setup above the setup aim (10 ps); hold
+   at the cluster ports above the hold aim (5 ps) plus the views' spread
+   below (23 ps at SS, 10 ps at FF), since those paths run as plain wires
+   onto the tiles' pins and only the clock can mend them; hold at the
+   spine ports above the hold aim less a repair credit of 30 ps at SS and
+   15 ps at FF, about two of the hold repair's delay buffers, since the
+   hold repair after this step lengthens those paths on the top's side.
+   Run top-eco-2, which judged lbist mode alone with whole BUFx4 steps and
+   no margins, took one BUFx4 out of every column (41.9 ps at SS, 22.2 ps
+   at FF): the cluster inputs came from -11.1 ps to about +11 ps of hold at
+   FF in lbist, but sign-off read +3.1 ps in shift and capture (run
+   top-eco-4), and flat timing -3.6 ps. With the choice over every mode
+   and the flavours, run top-eco-6 took column 0 to one LVT cell, columns
+   1 and 2 to three and four RVT cells and column 3 to one SLVT cell, and
+   flat timing met hold in every mode at SS and FF. Hold paths that only
+   the test modes time, such as the TAP crossing's registers in shift, are
+   found by the same sessions on round 1's result and get delay buffers in
+   round 2.
 
    The ECO stage runs in two rounds, each with one incremental route.
    Round 1 sets the columns and repairs slew and capacitance (with the
@@ -213,9 +240,9 @@ Clock trees
    hold at SS and 7.0 to 9.7 ps less at FF than the views (run
    top-eco-2). Round 2 holds every path that a tile launches to the hold
    aim plus 23 ps at SS and 10 ps at FF, by delay buffers at the
-   endpoints. The same spread lies on the paths into a tile's inputs,
-   whose hold the tile's own repair must cover; it is not yet given a
-   margin there.
+   endpoints. The same spread lies on the paths into a tile's inputs
+   (6.7 ps at FF at an end column's cluster input, run top-eco-4), which
+   the column choice above covers with the same margin.
 
    In the test modes the ``hclk`` and ``tck`` trees hang behind their test
    clock muxes. The core input of each mux takes a tap of the core tree near

@@ -163,13 +163,28 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final.sha $(TOP_RESULTS)/5_eco.odb
 # setup and hold again on round 1's extracted wires (5_eco1.odb to 5_eco.odb), and writes its input
 # unchanged when nothing lies under its aims. The final stage takes the result as 5_route.odb.
 # Each extraction runs in a session of its own (top_eco_extract.tcl).
+# Before each round, the tile columns and the hold endpoints are timed in every mode at SS and FF,
+# one session each and ten at once (top_eco_measure.tcl): round 1 chooses the columns from those
+# tables, and round 2 also mends the hold endpoints of the modes other than lbist.
 TOP_ECO_INPUTS = flow/scripts/top_eco.tcl flow/scripts/top_eco_columns.tcl flow/scripts/top_eco_route.tcl \
-  flow/scripts/top_eco_extract.tcl flow/scripts/top_eco_parasitics.tcl
+  flow/scripts/top_eco_extract.tcl flow/scripts/top_eco_parasitics.tcl flow/scripts/top_eco_measure.tcl \
+  constraints/lbist_top_lbist.sdc constraints/lbist_top_mbist.sdc constraints/lbist_top_tap.sdc \
+  constraints/lbist_top_shift.sdc constraints/lbist_top_capture.sdc constraints/lbist_top_ports.sdc \
+  constraints/lbist_top_clocks.sdc constraints/lbist_top_functional.sdc
+TOP_ECO_MODES = lbist mbist tap shift capture
+TOP_ECO_TABLES = $(TOP_RESULTS)/eco_columns
 $(eval $(call top_stamp,eco,$(TOP_ECO_INPUTS),$(TOP_STAMPS)/route.sha))
 top_eco_extract = $(TOP_ROUTE_ORFS) run RUN_SCRIPT=flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=$(1) \
   ECO_EXTRACT_ODB=$(TOP_RESULTS)/$(2) ECO_EXTRACT_SPEF=$(TOP_RESULTS)/$(3) $(4)
 top_eco_round = $(TOP_ROUTE_ORFS) run RUN_SCRIPT=flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=top_eco$(1) \
-  ECO_ROUND=$(1) ECO_INPUT=$(2) ECO_SPEF=$(3) ECO_OUTPUT=$(4)
+  ECO_ROUND=$(1) ECO_INPUT=$(2) ECO_SPEF=$(3) ECO_OUTPUT=$(4) ECO_TABLES=$(TOP_ECO_TABLES)$(1)
+top_eco_measure = rm -rf $(3) && mkdir -p $(3) && pids= && \
+  for mode in $(TOP_ECO_MODES); do for corner in slow fast; do \
+    $(TOP_ROUTE_ORFS) run RUN_SCRIPT=flow/scripts/top_eco_measure.tcl RUN_LOG_NAME_STEM=top_eco_measure_$(notdir $(3))_$${mode}_$$corner \
+      ECO_MODE=$$mode ECO_CORNER=$$corner ECO_INPUT=$(1) ECO_SPEF=$(2) ECO_TABLES=$(3) > /dev/null & \
+    pids="$$pids $$!"; done; done; \
+  status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+  if [ $$status != 0 ]; then echo "top eco: a column timing session failed (logs top_eco_measure_*)"; exit 1; fi
 
 .PHONY: top-eco
 top-eco: $(TOP_RESULTS)/5_eco.odb
@@ -177,8 +192,10 @@ top-eco: $(TOP_RESULTS)/5_eco.odb
 $(TOP_RESULTS)/5_eco.odb: $(TOP_STAMPS)/eco.sha $(TOP_RESULTS)/5_route_routed.odb
 	rm -f $@ $(TOP_RESULTS)/5_eco1.odb $(TOP_REPORTS)/top_eco.rpt
 	$(call top_eco_extract,top_eco_extract,5_route_routed.odb,5_route_routed.spef)
+	$(call top_eco_measure,5_route_routed.odb,5_route_routed.spef,$(TOP_ECO_TABLES)1)
 	$(call top_eco_round,1,5_route_routed.odb,5_route_routed.spef,5_eco1.odb)
 	$(call top_eco_extract,top_eco_extract1,5_eco1.odb,5_eco1.spef,ECO_EXTRACT_REPORT=$(TOP_REPORTS)/top_eco.rpt ECO_EXTRACT_LABEL=round1)
+	$(call top_eco_measure,5_eco1.odb,5_eco1.spef,$(TOP_ECO_TABLES)2)
 	$(call top_eco_round,2,5_eco1.odb,5_eco1.spef,5_eco.odb)
 	$(call top_eco_extract,top_eco_after,5_eco.odb,5_eco.spef,ECO_EXTRACT_REPORT=$(TOP_REPORTS)/top_eco.rpt ECO_EXTRACT_LABEL=after)
 	@cat $(TOP_REPORTS)/top_eco.rpt

@@ -93,6 +93,36 @@ proc eco_hold_under {aim view_margin} {
   return $under
 }
 
+# Endpoints under their aim in the other modes, from the tables of the mode and corner sessions
+# (top_eco_measure.tcl) on this round's input: this session times lbist mode alone, and in shift
+# and capture the test clock muxes put core_clk on the hclk and tck trees, so paths such as the TAP
+# crossing's held_wdata to bus_wdata are timed there alone (+3.6 ps at FF in shift in run
+# top-eco-5). Same form as eco_hold_under.
+proc eco_table_holds {dir modes aim view_margin} {
+  set under [dict create]
+  foreach mode $modes {
+    foreach corner {slow fast} {
+      set table [file join $dir ${mode}_$corner.txt]
+      if {![file exists $table]} {
+        error "top eco: no table $table"
+      }
+      set source [open $table]
+      foreach line [split [read $source] "\n"] {
+        if {[lindex $line 0] ne "hold"} continue
+        lassign $line - name slack from
+        set required [expr {[string match u_tile* $from] ? $aim + [dict get $view_margin $corner] : $aim}]
+        if {$slack >= $required} continue
+        if {![dict exists $under $name]
+            || $required - $slack > [lindex [dict get $under $name] 2] - [lindex [dict get $under $name] 1]} {
+          dict set under $name [list $corner $slack $required]
+        }
+      }
+      close $source
+    }
+  }
+  return $under
+}
+
 set_dont_use $::env(DONT_USE_CELLS)
 
 proc eco_worst {} {
@@ -104,14 +134,21 @@ proc eco_worst {} {
 }
 
 if {$round == 1} {
-  # Tile columns: time, choose, then edit with every present cell held in place
-  eco_columns_choose
+  # Tile columns: choose from the tables of the mode and corner sessions (top_eco_measure.tcl), then
+  # edit with every present cell held in place. The views' margin is round 2's; the repair credit
+  # is about two of the delay buffers below (a BUFx2 added 16.4 ps of hold at SS in run top-eco-4).
+  eco_columns_choose $::env(ECO_TABLES) {lbist mbist tap shift capture} $hold_aim $setup_margin \
+    [dict create slow 23 fast 10] [dict create slow 30 fast 15]
   eco_begin
   eco_columns_edit
   eco_slack "columns"
 } else {
   lassign [eco_worst] slow_setup slow_hold fast_setup fast_hold
-  set under [eco_hold_under $hold_aim $view_margin]
+  set table_under [eco_table_holds $::env(ECO_TABLES) {mbist tap shift capture} $hold_aim $view_margin]
+  dict for {name found} $table_under {
+    puts $::report [format "  under its hold aim in another mode: %s (%s hold %.1f, aim %.1f)" $name {*}$found]
+  }
+  set under [dict merge [eco_hold_under $hold_aim $view_margin] $table_under]
   set open 0
   dict for {name found} $under {
     if {![string match u_tile*/* $name] && [sta::find_pin $name] ne "NULL" && ![[sta::find_pin $name] is_top_level_port]} {
@@ -146,8 +183,12 @@ set delay_cell BUFx2_ASAP7_75t_R
 set inserted 0
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 for {set pass 1} {$pass <= 3} {incr pass} {
-  # Names first: the path objects do not outlive the first edit
+  # Names first: the path objects do not outlive the first edit. The other modes' endpoints count
+  # in the first pass only, since this session cannot time them again.
   set under [eco_hold_under $hold_aim $view_margin]
+  if {$round == 2 && $pass == 1} {
+    set under [dict merge $table_under $under]
+  }
   set skipped {}
   set pass_inserted 0
   dict for {name found} $under {
