@@ -34,10 +34,10 @@ sdc = ["constraints/lbist_top_shift.sdc"]
 
 # Scan flops, chains and lockup latches are added after synthesis
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_tile*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped and stitched by placement after global placement"
+reason = "scan flops are swapped and stitched by placement after global placement; the tiles' scan inputs act only while scan_en is 1, and stitching drives 16 of them (tiles 1 and 5) from the top's lockup latches, so in functional mode they are held at 0; make scan-sim-top shifts every chain through them"
 
 # Lockup latches end every top segment that enters a tile and stand at every clock-domain change
 [[allow]]
