@@ -329,3 +329,13 @@ are not covered. The check was run once on a bad input, a one-cycle pulse of
 A pulse at 500 ns, while the session was being loaded, also opened every
 clock gate for one cycle and broke the session that followed. The scan
 check's line came first there as well.
+
+Set-aside analysis with more time
+---------------------------------
+
+The command sets aside a survivor that only moves a RAM's pins while it is
+idle, but its analysis of survivor 30 did not finish. With the top's
+patience raised from 6 to 20 for one run (``--only mutants -j 4``, on the
+RTL of commit 1f150dd, 661 s), the verdict and the six survivors were the
+same (``fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved
+equivalent)``), so the patience stays at 6.
