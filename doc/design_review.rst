@@ -258,7 +258,13 @@ estimate, the end columns' tiles clocked late, and their cluster inputs
 missed hold by 39.3 ps at FF while their outputs kept 54 to 90 ps
 (``runs/top_route_7.rst``). A column ECO on the routed database could not
 clear both sides at both corners with BUFx4 stages, so C1's tile budgets
-remain the fix.
+were then taken as the fix. They were tried at 75 and 50 ps and not kept
+(``runs/tile_route_3.rst``). The column ECO instead now times every mode at
+SS and FF, one session each, moves a column in threshold-flavour steps of
+about a third of a BUFx4, and holds the cluster ports to the views' spread
+above the hold aim (``runs/top_eco_5.rst``). In run top-eco-6 flat timing
+meets setup and hold in every mode at SS and FF, which covers C3, C6 and
+C10; C1 and C12 stay unbuilt.
 
 .. list-table::
    :header-rows: 1
@@ -298,6 +304,7 @@ remain the fix.
      - Accept the branches on the offsets measured at both corners, first
        in the tree step and then in the flat timing of the routed strip.
      - the tree step's per-tile offsets at SS and FF, and flat timing
+       (passes in every mode, run top-eco-6)
    * - C4
      - No fallback when no nearby net is early enough
      - Near the strip's ends the register tree arrives about 200 ps after
@@ -347,8 +354,10 @@ remain the fix.
        timer.
      - medium
      - The clock gates' test enable is ``scan_en``, which the repair session
-       leaves free.
-     - sign-off capture hold
+       leaves free. The ECO's mode sessions, which hold ``scan_en`` at 1 in
+       shift and capture, read the kit's sequential Liberty without the
+       clock gates' ``when`` condition, as sign-off does.
+     - sign-off capture hold; the ECO's mode sessions (run top-eco-5)
    * - C10
      - Offsets were measured once, at the tree step
      - A rebuilt tree or an ECO moves a tap net, and nothing measures again.

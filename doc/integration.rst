@@ -667,5 +667,10 @@ register of the strip the reference would lie 41.8 ps earlier at SS (run
 top-eco-2). The top's ECO stage holds each hold path that a tile launches
 to 23 ps (SS) and 10 ps (FF) above the hold aim on the views, for the
 spread of the tiles' outputs (18.1 to 22.4 ps at SS and 7.0 to 9.7 ps at
-FF into ``u_bcast/return_data``, run top-eco-2); the paths into the tiles'
-inputs have no such margin yet.
+FF into ``u_bcast/return_data``, run top-eco-2). The same margin holds the
+paths into the tiles' cluster inputs, through the ECO's choice of each tile
+column's clock delay, over every mode (6.7 ps of spread at FF at an end
+column's cluster input, run top-eco-4). In run top-eco-6 flat timing meets
+setup and hold in every mode at SS and FF (worst hold +2.2 ps at SS, from
+``u_tile0/u_seq/sig_data[11]`` into ``u_bcast/return_data[11]``, where the
+views read it 28 ps higher: the spread there exceeds the 23 ps margin).

@@ -257,3 +257,25 @@ Runs
      - 0 router markers
      - 4,074.9
      - top_eco_4.rst
+   * - top-eco-5
+     - top
+     - 1666a30
+     - ECO on top-route-8 with the columns chosen over every mode and threshold flavours, GDS, sign-off slack and electrical, flat timing
+     - +10.9 (sign-off, SS)
+     - 0
+     - +3.6 (FF, shift and capture, TAP crossing), sign-off; flat -0.6 (FF, shift and capture, column 0)
+     - not run (incremental)
+     - 0 router markers
+     - 4,193.7
+     - top_eco_5.rst
+   * - top-eco-6
+     - top
+     - c52a3bf
+     - ECO on top-route-8 with tail-cell column steps and the test modes' hold endpoints, GDS, full sign-off (SIGNOFF OPEN, 27 passed), flat timing
+     - +14.4 (sign-off, SS)
+     - 0
+     - +5.2 (FF, shift and capture), +9.9 (FF, lbist), sign-off; flat +2.2 (SS), +5.2 (FF)
+     - not run (incremental)
+     - 0 router markers
+     - 4,198.5
+     - top_eco_6.rst

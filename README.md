@@ -14,36 +14,34 @@ The routed tile at `COMPACT_WIDTH` = 160 (run tile-route-2): the monitor
 keep-out is the square at the south-west corner, the cluster edge is at the
 bottom, and M5 and M6 straps cross the rows.
 
-![routed top](runs/images/top_eco_4.png)
+![routed top](runs/images/top_eco_6.png)
 
-The routed strip top (run top-eco-4): eight tiles in two mirrored rows, the
+The routed strip top (run top-eco-6): eight tiles in two mirrored rows, the
 spine channel between them with the top's stage registers and the tiles'
 clock chains, and the centre block with the six SRAMs, the scheduler and its
 table.
 
 The block is **not signed off**. The tile is routed to GDS and `signoff run
 signoff/lbist_tile.toml` gives SIGNOFF PASS with 27 checks under the
-outline goal that the limits gained at RTL freeze (run tile-route-2; its
-rebuild from an empty folder this session gave byte-identical views, and
-the sign-off passed again on it).
+outline goal that the limits gained at RTL freeze (run tile-route-2,
+rebuilt from an empty folder and signed off again in the release run
+below).
 
-The top is routed to GDS with no router markers in run top-eco-4 (run
+The top is routed to GDS with no router markers in run top-eco-6 (run
 top-route-8 and the ECO stage on it, in two rounds), and `signoff run
-signoff/lbist_top.toml` ran on it in full: setup and hold are met in every
-mode at SS, TT and FF (setup +11.3 ps at SS; hold +3.1 ps at worst, at FF in
-shift and capture at the end columns' cluster inputs, +7.1 ps in lbist), and
-the slew misses of run top-eco-2 are gone. It is not signed off: the
-rewired tile scan inputs stand as `tool:` rows in the equivalence checks,
-the cluster ports' buffers stand as a `tool:` row, the mutation bar is one
-short, and flat timing misses hold by 3.6 ps at FF in shift and capture at
-an end column's cluster input, as listed below and in `signoff/pending`.
-The full run (110 min at `-j 10`, the tile's own sign-off beside it) ended
-SIGNOFF FAIL with 24 checks passed. Its two failures were of the run, not
-the layout: the slew row that `signoff/pending` still held (nothing failed
-under it; the row is removed), and the levels check, which found no tile
-run on the tile's GDS because the tile's sign-off, started at the same
-time, had emptied its folder. `--only electrical,levels` afterwards: levels
-passes and electrical is open on the port-buffer row alone.
+signoff/lbist_top.toml` ran on it in full: SIGNOFF OPEN, 27 checks passed, open only on the two rows of `signoff/pending` (110.6 min at `-j 7`, `--record`). Setup and hold
+are met in every mode at SS, TT and FF: setup +14.4 ps at SS, hold +5.2 ps
+at worst (FF, shift and capture, the TAP crossing), so the hold aim of
++5 ps is met in sign-off. Flat timing across the levels passes in every
+mode at SS and FF (worst hold +2.2 ps at SS, a tile-launched path). The
+equivalence and RTL checks now pass with the tiles' scan inputs held at 0
+in the functional comparison (`runs/equiv_scan_hold.rst`). What stays
+open: the cluster ports' buffers (a `tool:` row) and the top's mutation
+bar, one short, as listed below and in `signoff/pending`.
+
+Release 1.0 is not made yet. Its `make signoff` from a clean checkout of
+commit c52a3bf, with the build link on an empty folder, was started this
+session and stopped at the session's end (below, *Release run*).
 
 Run top-route-7 had routed with no markers but missed hold by 39.3 ps at FF
 at the end columns' cluster inputs: once extracted, the top's registers came
@@ -62,7 +60,17 @@ round on the first round's own extraction: a net that a repair splits keeps
 its old wire in the session that split it, which had hidden three hold
 misses at FF in trial top-eco-3. The second round also holds each hold path
 that a tile launches 23 ps (SS) and 10 ps (FF) above the aim, since the
-tiles' views carry only the late delay of each arc.
+tiles' views carry only the late delay of each arc. That run still missed
+flat timing by 3.6 ps at an end column's cluster input in shift and
+capture: its column choice judged lbist mode alone, in whole BUFx4 steps.
+Runs top-eco-5 and top-eco-6 (`runs/top_eco_5.rst`, `runs/top_eco_6.rst`)
+time the columns in every mode at SS and FF, one session each, as sign-off
+does (with the clock gates read without their `when` condition, which had
+put shift mode's reference register 15.2 ps early), move a column in
+threshold-flavour steps of about a third of a BUFx4, predict a cell taken
+out at the tail cells' delay rather than the mean (the first cell takes the
+long wire's slow edge), and give delay buffers in round 2 to the hold
+endpoints that only the test modes time.
 Earlier ECO routes had diverged because their sessions extracted their own
 database before routing it; the extraction now runs in a session of its
 own. A skew allowance at the tile's ports, tried at 75 ps (run tile-route-3)
@@ -82,17 +90,17 @@ them through sign-off.
 | tile static IR drop | at most 0.4% | 0.37% VDD, 0.33% VSS | tile-route-2, 9540f63 |
 | tile size | about 24,000 instances | 24,578 placed with hold cells (18,174 after synthesis) | tile-route-2, 9540f63 |
 | tile outline | 3:1 at 52% | 143.64 x 48.06 um, 52.1% at the floorplan, 63.1% routed | tile-route-2, 9540f63 |
-| top size | corrected in *Specification*, section Sizes measured | 26,869 logic cells routed (run top-eco-4, with the ECO's hold and delay buffers); the strip places 224,098 (run top-route-4) | top-eco-4, 7543e2f |
+| top size | corrected in *Specification*, section Sizes measured | 26,983 logic cells routed (run top-eco-6, with the ECO's hold and delay buffers); the strip places 224,098 (run top-route-4) | top-eco-6, c52a3bf |
 | top clock tree | setup and hold met at SS and FF | after the tree step, before the repairs at global route: setup +29.6 ps and hold +2.9 ps (SS), hold -32.3 ps (FF); after them at global route: setup +10.1 ps, hold +12.5 ps (SS), hold -6.1 ps (FF) | top-route-7, 32ba05b |
-| top routing, GDS | no router markers | 0 markers in run top-route-8; the ECO's two incremental routes: 0 markers after 5 passes (389 nets, 34 min) and after 4 passes (53 nets, 30 min) at 8 threads; 26,869 logic cells, 4,190.2 um2 of the top's own cells | top-eco-4, 7543e2f |
-| top, `signoff run` in every mode at SS, TT and FF | SIGNOFF PASS | **not signed off**: setup +11.3 ps (SS) and hold +3.1 ps (FF, shift and capture; +7.1 ps in lbist) in every mode and corner, slack 105 of 105; no slew miss left; the port-buffer item and 16 tile scan inputs in equiv and rtl (`tool:`); mutants 25 of 30; clocks, drc, lvs, ir, gatesim, crossings, constrained, sdc, exceptions, coverage pass; the full run failed only on the stale slew row and on levels, run beside the tile's sign-off (both pass with `--only electrical,levels` afterwards); record figures written by this run (`--record`) | top-eco-4, 7543e2f (110 min at `-j 10`) |
-| cluster port wiring (stands in for the port-buffer item) | each port on exactly one pin of its own tile | 13,320 of 13,320 | `make check-cluster-ports`, top-eco-4 |
-| strip | about 760 x 110 um, 12 um spine, plain channels at most 12 um | 743.04 x 109.35 um, spine 12.0 um, plain channels 4.536 um (`make check-channels`) | top-eco-4, 7543e2f |
+| top routing, GDS | no router markers | 0 markers in run top-route-8; the ECO's two incremental routes: 0 markers after 5 passes (511 nets, 38 min) and after 5 passes (161 nets) at 8 threads; 26,983 logic cells, 4,198.5 um2 of the top's own cells | top-eco-6, c52a3bf |
+| top, `signoff run` in every mode at SS, TT and FF | SIGNOFF PASS | **not signed off**: SIGNOFF OPEN, 27 passed; setup +14.4 ps (SS) and hold +5.2 ps (FF, shift and capture; +9.9 ps in lbist) in every mode and corner, slack 105 of 105; equiv and rtl pass; open: the port-buffer item (`tool:`) and mutants 25 of 30; clocks, drc, lvs, ir, gatesim, crossings, constrained, sdc, exceptions, coverage, levels pass; record figures written by this run (`--record`) | top-eco-6, c52a3bf (110.6 min at `-j 7`) |
+| cluster port wiring (stands in for the port-buffer item) | each port on exactly one pin of its own tile | 13,320 of 13,320 | `make check-cluster-ports`, top-eco-6 |
+| strip | about 760 x 110 um, 12 um spine, plain channels at most 12 um | 743.04 x 109.35 um, spine 12.0 um, plain channels 4.536 um (`make check-channels`) | top-eco-6, c52a3bf |
 | keep-out | 14 x 14 um, no cells, no M1 to M4 routing | clear, with M1 to M4 blockages | tile-w160, d73b2a7 |
-| SLVT share | at most 32% of cells | tile 14.6%, top 16.6% (routed) | `make check-slvt`, top-eco-4 |
-| scan chains | 16 per level within 2%, lockup latches | tile 376 to 377 flops with 16 lockup latches; top 3,380 to 3,385 elements with 23 lockup latches, 3 registers off the chains; the chain definitions pass at both levels and the shift simulation passes on all 32 chains | `make handoff` (scan definitions) and `make netlist-sim`, top-eco-4 with the rebuilt tile |
-| clock skew | tile at most 88.9 ps; tile to top at each spine edge at most 150.8 ps (own checks) | tile 44.7 ps (SS), 24.6 ps (FF); spine edges 19.9 to 29.3 ps (SS), 23.1 to 39.2 ps (FF) | `make check-clocks`, top-eco-4 |
-| flat timing across the levels | met in every mode at SS and FF | **fails** hold at FF in shift and capture by 3.6 ps (`cluster7_obs_in[774]` into `u_tile7/u_compactor`, where sign-off on the views reads +3.1 ps); the other 8 runs pass: hold +9.2 ps at SS and +0.4 ps at FF in lbist, setup +11.3 ps at SS; port budgets count from sign-off's reference register | `make flat-timing`, top-eco-4 |
+| SLVT share | at most 32% of cells | tile 14.6%, top 16.5% (routed) | `make check-slvt`, top-eco-6 |
+| scan chains | 16 per level within 2%, lockup latches | tile 376 to 377 flops with 16 lockup latches; top 3,380 to 3,385 elements with 23 lockup latches, 3 registers off the chains; the chain definitions pass at both levels and the shift simulation passes on all 32 chains | `make handoff` (scan definitions) and `make netlist-sim`, top-eco-6 with the rebuilt tile |
+| clock skew | tile at most 88.9 ps; tile to top at each spine edge at most 150.8 ps (own checks) | tile 44.7 ps (SS), 24.6 ps (FF); spine edges 36.1 to 60.1 ps (SS), 17.4 to 28.9 ps (FF) | `make check-clocks`, top-eco-6 |
+| flat timing across the levels | met in every mode at SS and FF | met in all 10 mode and corner runs: setup +14.4 ps (SS); hold +2.2 ps (SS, `u_tile0/u_seq/sig_data[11]` into `u_bcast/return_data[11]`) and +5.2 ps (FF, the TAP crossing in shift and capture); port budgets count from sign-off's reference register | `make flat-timing`, top-eco-6 |
 | static IR drop at the top | at most 2.0% at the workload's power | 1.87% (13.1 mV) | top-route-4, a5575c6 |
 | throughput | at most 1 idle cycle at a switch, none elsewhere | 0 and 0 (tile and top benches) | bench runs, 6dec01d |
 | phase command | at most 7 cycles, equal in all tiles | 6 (tile part measured as 4); equal, checked every cycle in the top bench | bench runs, 6dec01d |
@@ -119,7 +127,7 @@ Closed:
   the head of its chain, and the constrained check passes in every mode.
 - The tile to GDS with SIGNOFF PASS, and its views for the top, one corner per
   session (`make tile-views`).
-- The top to GDS (`make top-final`, run top-eco-4) with no router markers,
+- The top to GDS (`make top-final`, run top-eco-6) with no router markers,
   after global placement kept the spine channel's last 24 um before the
   centre block free at each end (run top-route-6's router had left every
   marker there). Leaf clock buffers stand on their registers, clock gates
@@ -127,85 +135,79 @@ Closed:
   delayed core-tree taps and kept whole through the tree step, each SRAM
   has a leaf buffer of its own, and the tiles' clock chains are delayed per
   column, at global route and again on the routed database.
-- The ECO stage on the routed top (`make top-eco`, run top-eco-4), in two
-  rounds of one incremental route each that touch only the changed nets:
-  the tile columns set again on the extracted wires, slew, setup and hold
-  repair; then setup and hold again on the first round's extraction, with
-  the tile-launched margin. Each extraction runs in a session of its own,
-  which is what kept the routes from diverging as the earlier ECO trials
-  had.
-- Setup and hold in every mode at SS, TT and FF in sign-off (runs top-eco-2
-  and top-eco-4), the clock slew at TT (run top-route-8) and the slew at SS
-  (run top-eco-4).
+- The ECO stage on the routed top (`make top-eco`, run top-eco-6), in two
+  rounds of one incremental route each that touch only the changed nets.
+  Before each round, ten sessions (five modes, SS and FF) time the tile
+  columns and the hold endpoints as sign-off does. Round 1 chooses each
+  column's delay cells, their count and threshold flavour, over every mode
+  with the views' spread as margin at the cluster ports, then repairs slew,
+  setup and hold; round 2 repairs setup and hold again on round 1's
+  extraction, with the tile-launched margin, and gives delay buffers to
+  the test modes' hold endpoints. Each extraction runs in a session of its
+  own, which is what kept the routes from diverging as the earlier ECO
+  trials had.
+- Setup and hold in every mode at SS, TT and FF in sign-off (run
+  top-eco-6: setup +14.4 ps at SS, hold +5.2 ps at worst, which meets the
+  hold aim of +5 ps), the clock slew at TT (run top-route-8) and the slew at
+  SS (run top-eco-4).
+- Flat timing across the levels in every mode at SS and FF (`make
+  flat-timing`, run top-eco-6; its fault target fails all three of its
+  faults). It counts the port budgets from sign-off's own reference
+  register and reads the clock gates as sign-off does.
+- The equivalence and RTL checks at the top, with the tiles' scan inputs
+  held at 0 in the functional comparison; the scan shift simulation covers
+  their wiring (`runs/equiv_scan_hold.rst`).
 - The RTL proof of every register of the routed netlist (the undecided
   registers of top-route-4 are gone).
 - The test clock muxes are fixed RVT cells behind the `lbist_clock_mux`
   wrapper (AO22x2 and INVx1); since run top-route-8 the tree step keeps
   them from being cloned.
 - Scan chain definitions of both levels, as a scan DEF and a table, from the
-  routed databases (`make scan-defs`, with a fault target); they pass on
-  run top-eco-4.
+  routed databases (`make scan-defs`, with a fault target, run by `make
+  handoff`); they pass on run top-eco-6.
 - Hand-off views written with their extracted wires, one corner a session,
   for SS, TT and FF, with both netlists, SPEF and every mode's SDC (`make
-  handoff`, which passed on run top-eco-4 and the rebuilt tile); `make
+  handoff`, which passed on run top-eco-6 and the rebuilt tile); `make
   view-check` times every port through each view against flat within 2 ps
   and each view session against sign-off within 5 ps, and fails on a view
-  written without wires (`view-check-fault`). It passes on top-eco-4 and the
+  written without wires (`view-check-fault`). It passes on top-eco-6 and the
   rebuilt tile (largest port difference 1.9 ps; session and sign-off equal at
-  the top).
+  the top at SS and TT).
 - The project's own checks, each with a fault target that must fail: SLVT
   share, tile utilization, plain channel width, clock skew and insertion and
-  the cluster-port wiring (`make layout-checks`, all pass on top-eco-4),
+  the cluster-port wiring (`make layout-checks`, all pass on top-eco-6),
   scan shift through every chain and the hand-off simulations (`make
   netlist-sim`: scan shift on all 32 chains, March C- through the TAP with
   and without stuck-at faults, `short_group`, `one_group` and `unknown`,
   whose second session flips one observation bit and must fail in tile 3
-  alone; all pass on the final netlists of top-eco-4 and the rebuilt tile,
-  zero delay, Verilator), the four-state reset run (`make xcheck`, passes),
-  and flat timing in sta (`make flat-timing`, which fails at one mode pair,
-  below; its fault target fails all three of its faults).
+  alone; all pass on the final netlists of top-eco-6 and the rebuilt tile, zero delay, Verilator), and the four-state reset run
+  (`make xcheck`, passes on the RTL, which this session did not change).
 
 Open (each stands in `signoff/pending`):
 - The top is not signed off. `signoff run signoff/lbist_top.toml` (run
-  top-eco-4) misses:
+  top-eco-6) misses:
   - the port-buffer item: the cluster ports' buffers are the tiles' own
     boundary buffers, which the check does not take as a port's buffer. This
-    is a `tool:` row, and `make check-cluster-ports` stands in (13,320 of
-    13,320 on top-eco-4);
-  - the equivalence and RTL checks cannot take the 16 rewired scan inputs at
-    the heads of the top's chains (a `tool:` row, tried again with signoff
-    1.6d; the scan shift simulation stands in and passes on all 16 top
-    chains of top-eco-4);
+    is a `tool:` row, tried again with signoff 1.6d, and `make
+    check-cluster-ports` stands in (13,320 of 13,320 on top-eco-6);
   - its mutation bar (25 of 30; `runs/mutants.rst` shows four survivors
     equivalent at the top's ports and caught by the tile bench, and the
-    fifth moving only a disabled macro's address pins).
-- Flat timing (run top-eco-4) fails hold at FF in shift and capture by
-  3.6 ps at `cluster7_obs_in[774]` into `u_tile7/u_compactor`, an end
-  column's cluster input, where sign-off reads +3.1 ps. The tiles' views
-  carry one delay per arc, the late one, so a tile input's check through
-  the view is optimistic by the spread of its path inside the tile (6.7 ps
-  here); the top cannot mend it, since the cluster ports' nets run
-  straight onto the tile pins. A hold margin of 10 ps at the tile's inputs
-  from the top (trial branch `tile-input-hold`, built to views) added one
-  instance: the tile alone holds that input at +26.3 ps at FF, so the miss
-  comes from the end column's clock in the top, which the ECO sets in whole
-  BUFx4 steps (22.2 ps at FF), plus the views' spread. Next: a finer column
-  step. Flat timing now counts the port budgets from sign-off's own
-  reference register (before, from a tile register 41.8 ps earlier at SS),
-  and reads the clock gates as sign-off does; the ECO holds the paths that
-  the tiles launch into `u_bcast/return_data` above the aim by the views'
-  spread (flat hold at SS from -10.1 ps on top-eco-2 to +9.2 ps).
-- The hold aim of +5 ps in every mode: sign-off reads +3.1 ps at FF in
-  shift and capture at the end columns' cluster inputs (the same endpoint).
-- The clock balance between the levels is set on the routed database by
-  the ECO stage in whole BUFx4 steps (41.9 ps at SS, 22.2 ps at FF), chosen
-  in lbist mode only.
+    fifth moving only a disabled macro's address pins; more patience did
+    not let the command's set-aside analysis of it finish).
+- Flat timing meets hold at SS by +2.2 ps, under the hold aim of +5 ps, on
+  a tile-launched path into `u_bcast/return_data`, which the ECO holds to
+  +28 ps on the views: the tile's early-to-late spread there (about 26 ps
+  at SS) is larger than the 23 ps margin (noted in `runs/top_eco_6.rst`;
+  the aim is met in sign-off).
 - The timing views: only one clock-to-output delay per edge and no on-chip
   variation in their checks, so hold at a tile's outputs through a view
-  is optimistic by up to 22.4 ps at SS; paths between the levels are
-  signed off flat (`doc/integration.rst`, Timing views).
-- Release 1.0 is not made: it needs a full `make signoff` from a clean
-  checkout of the release commit.
+  is optimistic by up to about 26 ps at SS; paths between the levels are
+  signed off flat (`doc/integration.rst`, Timing views). The agreement of
+  views and flat timing within about 6 ps on hold into the tiles (issue
+  item) was not measured on run top-eco-6; the spread found at an end
+  column's cluster input was 6.7 ps at FF in run top-eco-4.
+- Release 1.0 is not made: its `make signoff` from a clean checkout of
+  c52a3bf was started and has not finished (*Release run* below).
 - Weaknesses found in the RTL while the interface was written, not fixed:
   a START written while memory BIST alone runs is answered OKAY without
   REFUSED, so a poll can show the previous session's result; a refused
@@ -233,8 +235,9 @@ The test command is `make ci`, which `.ci/run` calls. It takes about 23
 minutes on 15 cores (17 of 17 steps passed on a clean clone of 943c6cd, with
 a top route running beside it, and again on a clean clone of f86c08e in
 about 28 minutes beside a top sign-off run, on a clean clone of a2d0a4a in
-31 minutes beside a top sign-off run and an ECO route, and on a clean clone of 59b8956 in
-23 minutes). It regenerates the model's vectors and compares them
+31 minutes beside a top sign-off run and an ECO route, on a clean clone of 59b8956 in
+23 minutes, and on a clean clone of da96e8e in 29 minutes beside an ECO route
+and the release run). It regenerates the model's vectors and compares them
 with the committed ones, runs `signoff run --only lock,design,bench`,
 `--only coverage` and `--only mutants` at both levels, the tile flow through
 detailed placement (which fails on an unconstrained endpoint, a constraint
@@ -253,7 +256,8 @@ margin, since the specification gives those only as estimates.
 
 `make signoff` builds both levels from a clean checkout to GDS, runs the
 sign-off command at each and then the project's own checks. It takes hours
-and runs outside CI; the top's sign-off and flat timing fail at present. The
+and runs outside CI; the top's sign-off is open at present (the rows of
+`signoff/pending`). The
 top's timing audits read every one of its 13,446 ports in every mode and take
 about an hour each on the routed top, so its configuration sets a patience
 of 6.
@@ -262,7 +266,27 @@ since a run repeats exactly only at the same thread count; the tile takes
 about an hour and the top about two and a half hours from synthesis to GDS on 15 cores (run
 top-route-7, with another route beside it: 55 minutes in the tree step and 46 in detailed route),
 and the top's full sign-off run took 110 minutes at `-j 10` (run top-eco-4), most of
-it in the timing audits at SS.
+it in the timing audits at SS. From an empty folder, in the release run
+(commit c52a3bf, 8 threads, beside an ECO route and a sign-off run), the
+tile took 51 minutes to its views and its sign-off 7 minutes, and the top
+reached global route about an hour after that.
+
+### Release run
+
+`make signoff` was started at 03:44 UTC on a clean clone of commit c52a3bf
+(the flow of run top-eco-6), with its build link on an empty folder. It
+rebuilt the tile to its views (`tile-views` passed in 3,058 s) and signed
+it off (`signoff-tile`: SIGNOFF PASS, 27 checks, 420 s), then built the top
+from synthesis through detailed route and into the ECO stage's second round.
+There its results equal run top-eco-6's: the routed top's extraction
+(`5_route_routed.spef`) is byte for byte the same but for its date line, and
+the ECO report is the same line for line up to round 2's route. It was
+stopped there, in round 2's detailed route, when this work landed, so the
+ECO stage, the top's sign-off and the own checks of the release run are
+still to run, and no release figure exists yet; the next step resumes the
+same command in the same folder on the same commit, whose stages rerun only
+where their inputs' content changed. Only after it has run to its end can
+release 1.0 be marked and `signoff run --release` be recorded.
 
 ## Make targets
 
@@ -278,7 +302,7 @@ it in the timing audits at SS.
 | `check-top-floorplan`, `check-top-floorplan-fault` | the top's floorplan check, and its run on a damaged copy |
 | `tile-views` | the routed tile's LEF, GDS, netlist and Liberty per corner, for the top |
 | `top-cts`, `top-route`, `top-final`, `top-views` | the top's clock tree, routing (global route, the tile column balance, repairs in lbist, mbist and capture modes, detailed route), GDS after the ECO stage, and views |
-| `top-eco` | the ECO stage on the routed top in two rounds: the tile columns set again against the top's registers on the extracted wires, slew, setup and hold repair; then setup and hold again on the first round's extraction, with a margin on the paths that the tiles launch (run top-eco-4); `top-final` builds on it |
+| `top-eco` | the ECO stage on the routed top in two rounds: the tile columns set again against the top's registers on the extracted wires, slew, setup and hold repair; then setup and hold again on the first round's extraction, with a margin on the paths that the tiles launch; before each round the columns and hold endpoints are timed in every mode at SS and FF, and the columns move in threshold-flavour steps (run top-eco-6); `top-final` builds on it |
 | `handoff` | collects the hand-off views of both levels in `build/handoff` |
 | `layout-checks`, `flat-timing`, `netlist-sim`, `xcheck` | the project's own checks, each with a `-fault` target; `layout-checks` includes `check-cluster-ports`; `flat-timing` finds sign-off's port reference on the top with the tiles as black boxes (`scripts/port_reference.tcl`) |
 | `scan-defs` | the scan DEF and chain table of each level from its routed database, with `scan-defs-fault` |
