@@ -1,48 +1,62 @@
 #!/usr/bin/env bash
 # Full build and sign-off of both levels
+#
+# Steps that read none of each other's outputs run side by side: the tile's sign-off beside the
+# top's build, and the project's own checks beside the top's sign-off. The view check reads the
+# top's sign-off report, so it runs last. Each step keeps its own log and status file.
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
+rm -rf build/signoff-run
 mkdir -p build/signoff-run
+start_all=$SECONDS
 
-passed=0
-failed=0
-failed_steps=""
-
-# Run one step, log it, and count it
+# Run one step, log it, and write its status and duration
 step() {
   local name=$1
   shift
   local start=$SECONDS
-  echo "signoff: $name: $*"
+  echo "signoff: $name: $* (started at $(date -u +%H:%M:%S) UTC)"
   if "$@" > "build/signoff-run/$name.log" 2>&1; then
-    passed=$((passed + 1))
+    echo "passed $((SECONDS - start))" > "build/signoff-run/$name.status"
     echo "signoff: $name passed in $((SECONDS - start)) s"
   else
-    failed=$((failed + 1))
-    failed_steps="$failed_steps $name"
+    echo "FAILED $((SECONDS - start))" > "build/signoff-run/$name.status"
     echo "signoff: $name FAILED in $((SECONDS - start)) s; last lines of build/signoff-run/$name.log:"
     tail -n 25 "build/signoff-run/$name.log"
   fi
-  grep -h "^SIGNOFF \|^FAIL \|^OPEN \|^PASS:\|^FAIL:\|PASS$" "build/signoff-run/$name.log" | sed 's/^/    /' | head -40 || true
+  grep -h "^SIGNOFF \|^FAIL \|^OPEN \|^PASS:\|^FAIL:\|PASS$" "build/signoff-run/$name.log" | sed "s/^/    $name: /" | head -40 || true
 }
 
-# Build and sign off the tile, then the top on the tile's views
+# Build and sign off the tile; the top builds on the tile's views while the tile's sign-off runs
 step tile-views make tile-views
-step signoff-tile signoff run signoff/lbist_tile.toml -j 8
+step signoff-tile signoff run signoff/lbist_tile.toml -j 6 &
+tile_signoff=$!
 step top-final make top-final
-step signoff-top signoff run signoff/lbist_top.toml -j 8
+wait "$tile_signoff"
 
-# Run the project's own checks on both routed levels
-step layout-checks make layout-checks
-step flat-timing make flat-timing
-step scan-sim-tile make scan-sim-tile
-step scan-sim-top make scan-sim-top
-step scan-defs make scan-defs
+# The top's sign-off, with the project's own checks on both routed levels beside it
+step signoff-top signoff run signoff/lbist_top.toml -j 8 &
+top_signoff=$!
+for name in layout-checks flat-timing scan-sim-tile scan-sim-top scan-defs handoff-sim xcheck; do
+  step "$name" make "$name"
+done
+wait "$top_signoff"
 step view-check make view-check
-step handoff-sim make handoff-sim
-step xcheck make xcheck
 
+# Every step must have written its status
+passed=0
+failed=0
+failed_steps=""
+for name in tile-views signoff-tile top-final signoff-top layout-checks flat-timing scan-sim-tile \
+  scan-sim-top scan-defs handoff-sim xcheck view-check; do
+  if [ "$(cut -d' ' -f1 "build/signoff-run/$name.status" 2> /dev/null)" = passed ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failed_steps="$failed_steps $name"
+  fi
+done
 echo "signoff: failed steps:${failed_steps:- none}"
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed in $((SECONDS - start_all)) s"
 [ "$failed" -eq 0 ]
