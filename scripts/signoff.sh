@@ -2,8 +2,10 @@
 # Full build and sign-off of both levels
 #
 # Steps that read none of each other's outputs run side by side: the tile's sign-off beside the
-# top's build, and the project's own checks beside the top's sign-off. The view check reads the
-# top's sign-off report, so it runs last. Each step keeps its own log and status file.
+# top's build, and the own checks that read only the flow's results beside the top's sign-off.
+# The layout checks and flat timing read the netlist and parasitics that the top's sign-off writes
+# into its folder, which it empties when it starts, and the view check reads its report, so those
+# three run side by side after it. Each step keeps its own log and status file.
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -35,20 +37,27 @@ tile_signoff=$!
 step top-final make top-final
 wait "$tile_signoff"
 
-# The top's sign-off, with the project's own checks on both routed levels beside it
+# The top's sign-off, with the hand-off views and the own checks on the flow's results beside it
 step signoff-top signoff run signoff/lbist_top.toml -j 8 &
 top_signoff=$!
-for name in layout-checks flat-timing scan-sim-tile scan-sim-top scan-defs handoff-sim xcheck; do
+for name in handoff scan-sim-tile scan-sim-top scan-defs handoff-sim xcheck; do
   step "$name" make "$name"
 done
 wait "$top_signoff"
-step view-check make view-check
+
+# The own checks that read the top's sign-off folder
+pids=""
+for name in layout-checks flat-timing view-check; do
+  step "$name" make "$name" &
+  pids="$pids $!"
+done
+wait $pids
 
 # Every step must have written its status
 passed=0
 failed=0
 failed_steps=""
-for name in tile-views signoff-tile top-final signoff-top layout-checks flat-timing scan-sim-tile \
+for name in tile-views signoff-tile top-final signoff-top handoff layout-checks flat-timing scan-sim-tile \
   scan-sim-top scan-defs handoff-sim xcheck view-check; do
   if [ "$(cut -d' ' -f1 "build/signoff-run/$name.status" 2> /dev/null)" = passed ]; then
     passed=$((passed + 1))
