@@ -644,6 +644,13 @@ signoff/lbist_top.toml --only slack`` on these tile views.
      - 196.8 ps (196.7 ps)
      - -36.3 ps (-36.5 ps)
 
+The table is that of run top-route-4, before the top's ECO stage. On run
+top-eco-4 the check passed at both levels and all three corners, with every
+port within 1.9 ps of flat (``ahb_hrdata[7]`` at SS) and the top's view
+sessions equal to sign-off in hold: 12.1 ps (SS), 12.3 ps (TT) and 7.1 ps
+(FF) (``runs/top_eco_4.rst``, section View check); on run top-eco-6 it
+passed again, largest port difference 1.9 ps.
+
 When you time the block through its views, note what a Liberty timing model
 cannot carry:
 

@@ -115,3 +115,63 @@ flat-timing-fault:
 	  exit 1
 	fi
 	echo "flat-timing-fault: the check failed all three faults, as it must"
+
+# Hold at every tile input: the top timed on the tiles' views, as sign-off times it, against the
+# tables that flat timing writes (tile_inputs.txt in each run's folder). The specification's
+# clocking section asks that the two agree within about 6 ps.
+TILE_INPUT_HOLD_OUT ?= build/tile_input_hold
+TILE_INPUT_HOLD_LIMIT_PS ?= 6
+TILE_INPUT_HOLD_TILE_VIEWS ?= build/tile/views
+TILE_INPUT_HOLD_FLAT ?= $(FLAT_OUT)
+
+.PHONY: tile-input-hold tile-input-hold-fault
+
+# One session: mode, corner, output folder, tile view corner (slow or fast)
+define tile_input_hold_run
+	mkdir -p $(3)
+	{ status=0; FLOW_HOME=$(FLOW_HOME) HOLD_MODE=$(1) HOLD_CORNER=$(2) HOLD_OUT=$(3) \
+	  HOLD_TOP_NETLIST=$(FLAT_TOP_NETLIST) HOLD_TOP_SPEF=$(FLAT_TOP_PARASITICS)/$(2).spef \
+	  HOLD_TILE_LIB=$(TILE_INPUT_HOLD_TILE_VIEWS)/lbist_tile_$(4).lib timeout $(FLAT_TIMEOUT) \
+	  $(STA) -no_init -no_splash -exit scripts/tile_input_hold.tcl > $(3).log 2>&1 || status=$$?; \
+	  echo $$status > $(3).status; } &
+endef
+
+tile-input-hold:
+	rm -rf $(TILE_INPUT_HOLD_OUT)
+	mkdir -p $(TILE_INPUT_HOLD_OUT)
+	for mode in $(FLAT_MODES); do
+	  echo "tile-input-hold: $$mode"
+	  $(call tile_input_hold_run,$$mode,SS,$(TILE_INPUT_HOLD_OUT)/$$mode/SS,slow)
+	  $(call tile_input_hold_run,$$mode,FF,$(TILE_INPUT_HOLD_OUT)/$$mode/FF,fast)
+	  wait
+	done
+	for mode in $(FLAT_MODES); do
+	  for corner in $(FLAT_CORNERS); do
+	    if [ "$$(cat $(TILE_INPUT_HOLD_OUT)/$$mode/$$corner.status)" != 0 ]; then
+	      tail -5 $(TILE_INPUT_HOLD_OUT)/$$mode/$$corner.log
+	      echo "tile-input-hold: the session of $$mode at $$corner failed"
+	    fi
+	  done
+	done
+	$(PYTHON) scripts/tile_input_hold.py --flat $(TILE_INPUT_HOLD_FLAT) --views $(TILE_INPUT_HOLD_OUT) \
+	  --modes "$(FLAT_MODES)" --corners "$(FLAT_CORNERS)" --limit $(TILE_INPUT_HOLD_LIMIT_PS) \
+	  --summary $(TILE_INPUT_HOLD_OUT)/summary.txt
+
+# The comparison must fail when the top is timed at SS on the tiles' fast views
+tile-input-hold-fault:
+	rm -rf $(TILE_INPUT_HOLD_OUT)/fault
+	$(call tile_input_hold_run,lbist,SS,$(TILE_INPUT_HOLD_OUT)/fault/lbist/SS,fast)
+	wait
+	if [ "$$(cat $(TILE_INPUT_HOLD_OUT)/fault/lbist/SS.status)" != 0 ]; then
+	  tail -5 $(TILE_INPUT_HOLD_OUT)/fault/lbist/SS.log
+	  echo "tile-input-hold-fault: the session failed, so the comparison was not tried"
+	  exit 1
+	fi
+	if $(PYTHON) scripts/tile_input_hold.py --flat $(TILE_INPUT_HOLD_FLAT) --views $(TILE_INPUT_HOLD_OUT)/fault \
+	    --modes lbist --corners SS --limit $(TILE_INPUT_HOLD_LIMIT_PS) --summary $(TILE_INPUT_HOLD_OUT)/fault/summary.txt; then
+	  echo "tile-input-hold-fault: the comparison passed with the fast tile views at SS"
+	  exit 1
+	fi
+	grep -q "^FAIL: lbist SS: [0-9]* pins differ by more than" $(TILE_INPUT_HOLD_OUT)/fault/summary.txt || {
+	  echo "tile-input-hold-fault: the comparison failed, but not on the differences"; exit 1; }
+	echo "tile-input-hold-fault: the fast views at SS fail the comparison, as they must"

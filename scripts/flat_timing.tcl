@@ -330,6 +330,35 @@ if {[catch {
       pass "$label slack $slack ps"
     }
   }
+
+  # The worst hold slack at each tile input, at the tile's own cells that the input drives, for the
+  # comparison with the top timed on the tiles' views (scripts/tile_input_hold.py)
+  progress "hold slack at the tiles' inputs"
+  set table [open $out/tile_inputs.txt w]
+  set count 0
+  foreach tile $tiles {
+    foreach port [get_pins -of_objects [get_cells $tile] -filter "direction == input"] {
+      set worst ""
+      set pins [$port connected_pin_iterator]
+      while {[$pins has_next]} {
+        set pin [$pins next]
+        if {[$pin is_leaf] && [$pin is_load] && [string match "$tile/*" [get_full_name $pin]]} {
+          set slack [get_property $pin slack_min]
+          if {[string is double -strict $slack] && abs($slack) < 1e6 && ($worst eq "" || $slack < $worst)} {
+            set worst $slack
+          }
+        }
+      }
+      $pins finish
+      if {$worst ne ""} {
+        puts $table "$tile [string range [get_full_name $port] [string length $tile/] end] [format %.2f $worst]"
+        incr count
+      }
+    }
+  }
+  close $table
+  result tile_inputs $count
+  progress "$count tile inputs written to $out/tile_inputs.txt"
 } message]} {
   fail $message
 }
