@@ -39,9 +39,11 @@ in the functional comparison (`runs/equiv_scan_hold.rst`). What stays
 open: the cluster ports' buffers (a `tool:` row) and the top's mutation
 bar, one short, as listed below and in `signoff/pending`.
 
-Release 1.0 is not made yet. Its `make signoff` from a clean checkout of
-commit c52a3bf, with the build link on an empty folder, was started this
-session and stopped at the session's end (below, *Release run*).
+Release 1.0 is not made yet. Its `make signoff` from a clean checkout, with
+the build link on an empty folder, needs about seven hours on 15 cores. The
+run on commit c52a3bf was stopped in the top's ECO stage and its folder was
+lost; the run on commit 0093e46 rebuilt and signed off the tile again and
+was stopped in the top's detailed route (below, *Release run*).
 
 Run top-route-7 had routed with no markers but missed hold by 39.3 ps at FF
 at the end columns' cluster inputs: once extracted, the top's registers came
@@ -207,7 +209,13 @@ Open (each stands in `signoff/pending`):
   item) was not measured on run top-eco-6; the spread found at an end
   column's cluster input was 6.7 ps at FF in run top-eco-4.
 - Release 1.0 is not made: its `make signoff` from a clean checkout of
-  c52a3bf was started and has not finished (*Release run* below).
+  0093e46 reached the top's detailed route and has not finished (*Release
+  run* below).
+- `make tile-input-hold` (hold at every tile input through the views
+  against flat, limit 6 ps) is written and its comparison was tried on
+  made-up tables (it fails on a 9 ps difference and on a pin that only one
+  side times), but it has not run on a routed top, nor has its fault
+  target: both need the top's sign-off folder.
 - Weaknesses found in the RTL while the interface was written, not fixed:
   a START written while memory BIST alone runs is answered OKAY without
   REFUSED, so a poll can show the previous session's result; a refused
@@ -236,8 +244,9 @@ minutes on 15 cores (17 of 17 steps passed on a clean clone of 943c6cd, with
 a top route running beside it, and again on a clean clone of f86c08e in
 about 28 minutes beside a top sign-off run, on a clean clone of a2d0a4a in
 31 minutes beside a top sign-off run and an ECO route, on a clean clone of 59b8956 in
-23 minutes, and on a clean clone of da96e8e in 29 minutes beside an ECO route
-and the release run). It regenerates the model's vectors and compares them
+23 minutes, on a clean clone of da96e8e in 29 minutes beside an ECO route
+and the release run, and on a clean clone of 7bec064 in 47 minutes at the
+lowest priority beside the release run's tile build). It regenerates the model's vectors and compares them
 with the committed ones, runs `signoff run --only lock,design,bench`,
 `--only coverage` and `--only mutants` at both levels, the tile flow through
 detailed placement (which fails on an unconstrained endpoint, a constraint
@@ -266,27 +275,42 @@ since a run repeats exactly only at the same thread count; the tile takes
 about an hour and the top about two and a half hours from synthesis to GDS on 15 cores (run
 top-route-7, with another route beside it: 55 minutes in the tree step and 46 in detailed route),
 and the top's full sign-off run took 110 minutes at `-j 10` (run top-eco-4), most of
-it in the timing audits at SS. From an empty folder, in the release run
-(commit c52a3bf, 8 threads, beside an ECO route and a sign-off run), the
-tile took 51 minutes to its views and its sign-off 7 minutes, and the top
-reached global route about an hour after that.
+it in the timing audits at SS. From an empty folder (release run on 0093e46), the
+tile took 87 minutes to its views, its sign-off 14 minutes beside the top's build,
+and the top about three hours to its routed database; the ECO stage takes
+about 95 minutes more (run top-eco-6).
 
 ### Release run
 
-`make signoff` was started at 03:44 UTC on a clean clone of commit c52a3bf
-(the flow of run top-eco-6), with its build link on an empty folder. It
-rebuilt the tile to its views (`tile-views` passed in 3,058 s) and signed
-it off (`signoff-tile`: SIGNOFF PASS, 27 checks, 420 s), then built the top
-from synthesis through detailed route and into the ECO stage's second round.
-There its results equal run top-eco-6's: the routed top's extraction
-(`5_route_routed.spef`) is byte for byte the same but for its date line, and
-the ECO report is the same line for line up to round 2's route. It was
-stopped there, in round 2's detailed route, when this work landed, so the
-ECO stage, the top's sign-off and the own checks of the release run are
-still to run, and no release figure exists yet; the next step resumes the
-same command in the same folder on the same commit, whose stages rerun only
-where their inputs' content changed. Only after it has run to its end can
-release 1.0 be marked and `signoff run --release` be recorded.
+`make signoff` (`scripts/signoff.sh`) now runs the tile's sign-off beside
+the top's build, and the hand-off views, scan definitions, netlist
+simulations and the four-state reset run beside the top's sign-off; the
+layout checks, flat timing and the view check, which read the top's
+sign-off folder, run side by side after it. The hand-off views are a step
+of their own: before, the view check read a `build/handoff` that no step of
+the run had made, so a run from an empty folder could not have passed it.
+
+The run on a clean clone of c52a3bf, started at 03:44 UTC on 25 December,
+rebuilt and signed off the tile and reached the ECO stage's second round,
+with results equal to run top-eco-6's up to there. It was stopped when that
+work landed, and its build folder was lost with the machine, so nothing of
+it stands.
+
+The run on a clean clone of 0093e46 (the flow of run top-eco-6; later
+commits change only documents and scripts outside `make signoff`) started
+at 08:09 UTC on an empty folder:
+
+| step | result | time |
+|---|---|---|
+| `tile-views` | passed; the tile's final report equals run tile-route-2's line for line (setup +71.6 ps SS, +165.2 ps FF; hold +40.2 ps SS, +12.1 ps FF; 24,578 instances; 0 router markers) | 5,237 s (a CI trial ran beside it for its first 42 minutes) |
+| `signoff-tile` | SIGNOFF PASS lbist_tile, 27 checks | 840 s, beside the top's build |
+| `top-final` | the top's route check equals run top-route-8's (overflow 0; setup +23.2 ps, hold +12.0 ps at SS; setup +165.2 ps, hold +4.6 ps at FF); detailed route had 10,146 violations after its first pass and 1,505 after its second, and the run was stopped in the third pass at 13:36 UTC, when this work landed, so the ECO stage and the GDS did not run | stopped |
+
+The top's sign-off and the own checks did not run, so no release figure
+exists yet. The next step resumes the same command in the same folder on
+the same commit, whose stages rerun only where their inputs' content
+changed (about five hours from the top's detailed route). Only after it has run to
+its end can release 1.0 be marked and `signoff run --release` be recorded.
 
 ## Make targets
 
@@ -306,5 +330,6 @@ release 1.0 be marked and `signoff run --release` be recorded.
 | `handoff` | collects the hand-off views of both levels in `build/handoff` |
 | `layout-checks`, `flat-timing`, `netlist-sim`, `xcheck` | the project's own checks, each with a `-fault` target; `layout-checks` includes `check-cluster-ports`; `flat-timing` finds sign-off's port reference on the top with the tiles as black boxes (`scripts/port_reference.tcl`) |
 | `scan-defs` | the scan DEF and chain table of each level from its routed database, with `scan-defs-fault` |
-| `signoff` | both levels to GDS, the sign-off command and the own checks |
+| `tile-input-hold`, `tile-input-hold-fault` | hold at every tile input, the top timed on the tiles' views (as sign-off times it) against the tables that `flat-timing` writes, within 6 ps in every mode at SS and FF; the fault run times SS on the fast views and must fail; not part of `make signoff` yet |
+| `signoff` | both levels to GDS, the sign-off command and the own checks, with the steps that read none of each other's outputs side by side (the tile's sign-off beside the top's build; the hand-off views, scan definitions and netlist simulations beside the top's sign-off; layout checks, flat timing and the view check after it) |
 | `ci` | everything CI runs |
