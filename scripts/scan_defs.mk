@@ -6,8 +6,8 @@ SCAN_DEFS_OPENROAD = openroad -exit -no_init -threads 2
 TILE_FINAL_ODB ?= build/tile/results/asap7/lbist_tile/base/6_final.odb
 TOP_FINAL_ODB ?= build/top/results/asap7/lbist_top/base/6_final.odb
 
-# The TAP's falling-edge tdo and tdo_en registers (DFFLQx4, whose scan twin has only QN) and its
-# asynchronous trst_n flag (no scan twin in the library) stay plain flops off the chains.
+# The TAP's falling-edge tdo register (DFFLQx4, whose scan twin has only QN), its trst_n flag and
+# its tdo_en register (both asynchronous, with no scan twin in the library) stay off the chains.
 SCAN_DEFS_TOP_UNCHAINED = u_tap/tdo$$_* u_tap/tdo_en_q$$_* u_tap/trst_hold$$_*
 
 # Keep the log, show the progress and verdict lines

@@ -62,7 +62,7 @@ reason = "request, acknowledge, closing and reset-flag levels of the register cr
 scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_core_reset_sync.first_stage"]
-reason = "the core reset is asserted at once and released through the core reset synchroniser"
+reason = "core_rst_n enters only through the core reset synchroniser, two plain flops without a reset pin, so its assertion and release each take two core_clk edges; core_clk runs while core_rst_n is low"
 
 [[crossing]]
 scheme = "reset"
@@ -72,8 +72,8 @@ reason = "the fabric and TAP resets reach the far ends of their crossings only t
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-to = ["u_tap.trst_hold"]
-reason = "trst_n sets the TAP's one asynchronous flag at once and the first tck edge after its release clears it (IEEE 1149.1 asynchronous test reset); the flag feeds only the reset synchronisers and forces the controller's state, and the bench's reset_tap run releases trst_n with tck running and stopped"
+to = ["u_tap.trst_hold", "u_tap.tdo_en_q"]
+reason = "trst_n sets the TAP's asynchronous flag and clears the tdo_en register at once, and the first tck edge after its release clears the flag (IEEE 1149.1 asynchronous test reset); the flag feeds only the reset synchronisers and forces the controller's state, and the bench's reset_tap, tap_first and tdo_en_trst runs release trst_n with tck running and stopped"
 
 [[crossing]]
 scheme = "qualified"

@@ -1080,8 +1080,8 @@ module lbist_top_tb;
       polls++;
     end while (!(busy_first_ns >= 0.0 && !status[MBIST_BUSY]) && polls < 20000);
     check_mbist_length(label, busy_first_ns, busy_last_ns);
-    if (status[BUSY] || status[DONE] || status[REFUSED]) begin
-      fail($sformatf("%s: START during MBIST was not ignored (STATUS %08h)", label, status));
+    if (status[BUSY] || status[DONE] || !status[REFUSED]) begin
+      fail($sformatf("%s: START during MBIST was not refused alone (STATUS %08h)", label, status));
     end
   endtask
 

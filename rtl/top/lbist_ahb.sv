@@ -71,13 +71,15 @@ module lbist_ahb
   start_state_t start_state;
   logic         start_count;
   logic         start_write;
+  logic         start_mbist;
 
-  // Use hresetn through one flop, since it is released on an hclk edge
+  // Take hresetn itself, which is released on an hclk edge, so that a transfer sampled by the
+  // first edge after its release is taken. The core end of the crossing gets it through one flop.
   always_ff @(posedge hclk) begin
     reset_q <= hresetn;
   end
 
-  assign ahb_hreadyout = ready_q | ~reset_q;
+  assign ahb_hreadyout = ready_q;
 
   // Address phase
   assign take = ahb_hsel && ahb_hready && (ahb_htrans == 2'b10 || ahb_htrans == 2'b11);
@@ -96,7 +98,10 @@ module lbist_ahb
   always_comb begin
     status_view = status_copy;
     status_view[7] = core_reset;
-    if (start_state != START_NONE) begin
+    if (start_state != START_NONE && start_mbist) begin
+      status_view[4] = 1'b1;
+      status_view[6:5] = 2'b00;
+    end else if (start_state != START_NONE) begin
       status_view[0] = 1'b1;
       status_view[3:1] = 3'b000;
       status_view[23:8] = 16'h7F00;
@@ -114,7 +119,7 @@ module lbist_ahb
   assign request = (state == SLAVE_DECIDE) && phase_legal && !phase_local && !core_reset && ready;
 
   always_ff @(posedge hclk) begin
-    if (!reset_q) begin
+    if (!hresetn) begin
       state <= SLAVE_IDLE;
       ready_q <= 1'b1;
       ahb_hresp <= 1'b0;
@@ -180,7 +185,7 @@ module lbist_ahb
     .ADDRESS_LSB (2)
   ) u_crossing (
     .far_clk            (hclk),
-    .far_rst_n          (reset_q),
+    .far_rst_n          (hresetn),
     .far_reset_source_n (reset_q),
     .request            (request),
     .request_write      (phase_write),
@@ -213,19 +218,26 @@ module lbist_ahb
     .core_rst_n (core_rst_n),
     .status_in  (status),
     .dest_clk   (hclk),
-    .dest_rst_n (reset_q),
+    .dest_rst_n (hresetn),
     .hold_off   (core_reset),
     .status_out (status_copy),
     .valid      (status_valid),
     .updated    (status_updated)
   );
 
-  // Show a START at once as a running session with no result, and follow the core again
-  // only after two snapshots taken after the core accepted it
-  assign start_write = request && phase_write && (phase_word == WORD_CTRL) && ahb_hwdata[0];
+  // Show a START at once as a running session with no result, and an MBIST_START as a running
+  // memory BIST with no result, and follow the core again only after two snapshots taken after
+  // the core answered it
+  assign start_write = request && phase_write && (phase_word == WORD_CTRL) && (ahb_hwdata[0] || ahb_hwdata[8]);
 
   always_ff @(posedge hclk) begin
-    if (!reset_q) begin
+    if (start_write) begin
+      start_mbist <= !ahb_hwdata[0];
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
       start_state <= START_NONE;
       start_count <= 1'b0;
     end else begin

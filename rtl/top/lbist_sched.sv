@@ -184,6 +184,7 @@ module lbist_sched
   logic        check_bad;
   logic        check_refuse_now;
   logic        session_accept;
+  logic        start_blocked;
 
   // Session control
   session_state_t session_state;
@@ -624,6 +625,9 @@ module lbist_sched
     end
   end
 
+  // Refuse a START while memory BIST alone runs, so that a poll cannot end on an older pass
+  assign start_blocked = (bus_state == BUS_EXECUTE) && access_write && hit_ctrl && access_wdata[0] && !busy_flag && mbist_busy;
+
   assign check_refuse_now = (bus_state == BUS_CHECK) && ((groups_reg == 7'd0) || (groups_reg > 7'(MAX_GROUPS)) || (check_count == groups_reg && check_any_bad));
   assign session_accept = (bus_state == BUS_CHECK) && !check_refuse_now && (check_count == groups_reg);
 
@@ -819,7 +823,7 @@ module lbist_sched
       tile_fail <= '0;
       fail_group <= 7'h7F;
       map_error <= 1'b0;
-    end else if (check_refuse_now) begin
+    end else if (check_refuse_now || start_blocked) begin
       refused_flag <= 1'b1;
     end else if (session_accept) begin
       busy_flag <= 1'b1;

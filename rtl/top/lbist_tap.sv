@@ -59,6 +59,7 @@ module lbist_tap (
   logic               access_ready;
   logic               access_done;
   logic               access_error;
+  logic               access_refused;
   logic               access_write;
   logic [31:0]        last_rdata;
   logic               response;
@@ -71,10 +72,10 @@ module lbist_tap (
   logic               unused_status;
 
   // trst_n must reset the controller without a tck edge, which a synchronous reset
-  // cannot do. This flag is therefore the one asynchronous flop: trst_n sets it at
-  // once, the first tck edge after release clears it, and while it is set the state,
-  // instruction, access request and tdo_en are forced to their reset values. The
-  // reset synchronizers of the tck end and the core end take it instead of trst_n.
+  // cannot do. This flag is therefore asynchronous: trst_n sets it at once, the first
+  // tck edge after release clears it, and while it is set the state, instruction and
+  // access request are forced to their reset values. The reset synchronizers of the
+  // tck end and the core end take it instead of trst_n.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       trst_hold <= 1'b1;
@@ -109,12 +110,10 @@ module lbist_tap (
     endcase
   end
 
+  // While the flag is set, state already reads Test-Logic-Reset, so the first edge after trst_n
+  // rises follows TMS
   always_ff @(posedge tck) begin
-    if (trst_hold) begin
-      state_q <= TEST_LOGIC_RESET;
-    end else begin
-      state_q <= next_state;
-    end
+    state_q <= next_state;
   end
 
   // Instruction register
@@ -157,9 +156,20 @@ module lbist_tap (
   always_ff @(negedge tck) begin
     if (!tck_rst_n) begin
       tdo_q <= 1'b0;
-      tdo_en_q <= 1'b0;
     end else begin
       tdo_q <= (state == SHIFT_IR) ? ir_shift[0] : dr_shift[0];
+    end
+  end
+
+  // Clear the output enable with trst_n at once. No falling edge may follow while tck is
+  // stopped, and the first rising edge clears the flag half a cycle before this register
+  // would load again.
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      tdo_en_q <= 1'b0;
+    end else if (!tck_rst_n) begin
+      tdo_en_q <= 1'b0;
+    end else begin
       tdo_en_q <= (state == SHIFT_IR) || (state == SHIFT_DR);
     end
   end
@@ -170,21 +180,26 @@ module lbist_tap (
   // Register access: Update-DR starts it, and a request the crossing cannot take is refused
   assign access_request = (state == UPDATE_DR) && (ir == IR_REG_ACCESS);
 
+  // Keep a refusal until the next access is taken, so that the response of the access in
+  // flight cannot hide it
   always_ff @(posedge tck) begin
     if (!tck_rst_n) begin
       access_done <= 1'b0;
       access_error <= 1'b0;
+      access_refused <= 1'b0;
       access_write <= 1'b0;
     end else if (access_request && access_ready) begin
       access_done <= 1'b0;
       access_error <= 1'b0;
+      access_refused <= 1'b0;
       access_write <= dr_shift[48];
     end else if (access_request) begin
       access_done <= 1'b1;
       access_error <= 1'b1;
+      access_refused <= 1'b1;
     end else if (response) begin
       access_done <= 1'b1;
-      access_error <= response_error;
+      access_error <= response_error | access_refused;
     end
   end
 
