@@ -48,9 +48,13 @@ yet.
        two-stage synchronizer still holds the slave in reset, and the write
        ends OKAY without effect. TMS is lost the same way after ``trst_n``.
      - high
-     - ``hresetn`` is used through one flop and ``ahb_hreadyout`` is high in
-       reset. The TAP is fixed as in S4.
-     - top bench ``reset_fabric`` and ``reset_tap``
+     - The AHB slave, the ``hclk`` end of its crossing and its status copy
+       reset on ``hresetn`` itself, so the first ``hclk`` edge with
+       ``hresetn`` high takes a transfer, and ``ahb_hreadyout`` is high in
+       reset. Only the crossing's core end takes ``hresetn``, through a flop
+       and a reset synchronizer in ``core_clk``. The TAP is fixed as in S4.
+     - top bench ``reset_fabric``, ``ahb_first``, ``reset_tap`` and
+       ``tap_first``
    * - R4
      - A reset of one side of a handshake loses or repeats a transfer
      - A core reset during an AHB write clears the core side, so the
@@ -212,10 +216,12 @@ on the plan as it stood. The plan was fixed again as below.
        ignored.
      - high
      - A flag set asynchronously by ``trst_n`` and cleared by the first
-       ``tck`` edge after release forces the TAP state, instruction, outputs
-       and ``tdo_en`` to reset values. The TAP is in Test-Logic-Reset at once
-       and follows TMS from the first edge.
-     - top bench ``reset_tap``
+       ``tck`` edge after release forces the TAP state, instruction and
+       ``tdo_en`` to reset values, and ``trst_n`` also clears the
+       falling-edge ``tdo_en`` register asynchronously. The TAP is in
+       Test-Logic-Reset at once and follows TMS from the first rising edge
+       after the release.
+     - top bench ``reset_tap``, ``tap_first`` and ``tdo_en_trst``
    * - S5
      - The next map could overwrite shadow masks before their swap
      - Mask beats of the next map sent right after a ``GROUP`` command

@@ -177,13 +177,12 @@ applied alone, and the other two domains keep running.
        ``ERROR`` until the crossings are out of reset.
    * - ``hresetn``
      - Released on an ``hclk`` edge, as AHB-Lite requires.
-     - Resets the AHB slave and the core end of its crossing. A transfer in
+     - Resets the AHB slave and both ends of its crossing. A transfer in
        flight is dropped and not repeated, and a session and memory BIST go
-       on. ``ahb_hreadyout`` is high during the reset, and a transfer in the
-       first cycle after it is taken.
+       on. ``ahb_hreadyout`` is high during the reset, and you may start a
+       transfer as soon as ``hresetn`` is high.
    * - ``trst_n``
-     - At any time, with or without ``tck``. TMS must be high on the first
-       rising ``tck`` edge after ``trst_n`` rises.
+     - At any time, with or without ``tck``.
      - Puts the TAP in Test-Logic-Reset at once and resets the core end of
        the TAP crossing. A TAP access in flight is dropped, and a session
        goes on.
@@ -386,7 +385,8 @@ lockup latch on the tile's ``core_clk``, so each chain has eight more lockup
 latches, one at each tile exit.
 
 Three registers of the TAP stay off the chains: the falling-edge ``tdo``
-and ``tdo_en`` registers and the asynchronous flag that ``trst_n`` sets.
+register and the two that ``trst_n`` reaches asynchronously, its flag and
+the falling-edge ``tdo_en`` register.
 Every other register is on a chain.
 
 ``make scan-defs`` traces the chains from the routed databases (runs
@@ -416,11 +416,12 @@ access.
    phase, then ``GROUPS`` (G), ``SHIFT_LEN`` and ``SEED`` (nonzero).
 3. Check that ``BUSY`` and ``MBIST_BUSY`` in ``STATUS`` are both 0, and write
    ``CTRL`` with ``START`` (0x1).
-4. Poll ``STATUS`` until ``DONE`` is 1. ``REFUSED`` set means the table was
-   refused and nothing ran. ``PASS`` set means every tile matched every
-   golden entry. Otherwise ``TILE_FAIL`` gives the failing tiles,
-   ``FAIL_GROUP`` the first failing group and ``MAP_ERROR`` a status flag
-   reported by a tile.
+4. Poll ``STATUS`` until ``DONE`` or ``REFUSED`` is 1, and test ``REFUSED``
+   first. ``REFUSED`` set means that the table was refused, or that memory
+   BIST was running, and nothing ran. Otherwise ``PASS`` set means every tile
+   matched every golden entry, and with ``PASS`` clear ``TILE_FAIL`` gives
+   the failing tiles, ``FAIL_GROUP`` the first failing group and
+   ``MAP_ERROR`` a status flag reported by a tile.
 
 ``CTRL`` with ``START`` and ``WITH_MBIST`` (0x3) runs group 0 alone while
 memory BIST runs on all six SRAMs, the peak-power case.
@@ -428,9 +429,13 @@ memory BIST runs on all six SRAMs, the peak-power case.
 Through the TAP, load instruction ``REG_ACCESS`` (0010) once. Each access is
 one 49-bit DR scan, least significant bit first: bits 31 to 0 are the write
 data, 47 to 32 the byte address and bit 48 is 1 for a write. Update-DR
-starts the access. Spend four ``tck`` cycles in Run-Test/Idle, and the next
-Capture-DR returns the result in the same scan that carries the next
-access: bits 31 to 0 the read data, bit 32 ``DONE`` and bit 33 ``ERROR``.
+starts the access. Spend four ``tck`` cycles in Run-Test/Idle with ``tck``
+running, and the next Capture-DR returns the result in the same scan that
+carries the next access: bits 31 to 0 the read data, bit 32 ``DONE`` and
+bit 33 ``ERROR``. After a ``START``, and whenever a ``START`` may be under
+way from AHB-Lite, stay longer in Run-Test/Idle, by ``GROUPS`` + 8 core
+cycles for each such ``START`` (*Interface*, section TAP). With 85 groups
+that makes nine ``tck`` cycles for one ``START`` and 13 for two.
 Instruction ``STATUS`` (0011) gives an 8-bit status (bit 0 ``CORE_RESET``,
 1 ``BUSY``, 2 ``DONE``, 3 ``PASS``, 4 to 6 the memory BIST flags and 7
 ``REFUSED``) without a register access.

@@ -244,9 +244,30 @@ Each word taken from ``obs_in`` is registered, masked and folded to W bits:
 bit k of the folded word is the XOR of obs[j] AND NOT mask[j] over every j with
 j mod W = k. It is registered once more and then enters the MISR slice of its
 group's phase. Each slice is a Galois MISR: next = (s << 1) XOR
-(s[W-1] ? poly : 0) XOR data, with ``misr_poly()`` from ``lbist_pkg``
-(W = 128: x^128 + x^7 + x^2 + x + 1). Slices are cleared only by ``CLEAR`` and
-reset, so slice p accumulates every group of phase p in a session.
+(s[W-1] ? poly : 0) XOR data, where poly holds the terms of the feedback
+polynomial below x^W (``misr_poly()`` in ``lbist_pkg``). Slices are cleared
+only by ``CLEAR`` and reset, so slice p accumulates every group of phase p in a
+session.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - W
+     - feedback polynomial
+   * - 96
+     - x^96 + x^10 + x^9 + x^6 + 1
+   * - 112
+     - x^112 + x^11 + x^6 + x^4 + 1
+   * - 128
+     - x^128 + x^7 + x^2 + x + 1
+   * - 144
+     - x^144 + x^7 + x^4 + x^2 + 1
+   * - 160
+     - x^160 + x^5 + x^3 + x^2 + 1 (the built block)
+
+These are the supported widths. For any other W the package falls back to the
+taps of W = 128 (x^W + x^7 + x^2 + x + 1).
 
 Readout
 ~~~~~~~
@@ -382,15 +403,23 @@ Register map
 ------------
 
 Every register is 32 bits wide and is reached by word address from AHB-Lite
-and, with the same addresses, from the TAP's ``REG_ACCESS`` register. Unlisted
-addresses read 0 and ignore writes. ``ID`` and ``STATUS`` answer in the
-``hclk`` domain; every other address is a core-domain resource reached through
-a four-phase handshake (about 10 ``hclk`` cycles for a write, with
-``ahb_hreadyout`` low meanwhile). A write to ``CTRL`` with ``START``
-completes only after the session table has been checked, about ``GROUPS``
-+ 8 core cycles. After reset ``GROUPS`` and every ``TABLE`` entry are 0,
-``SHIFT_LEN`` and ``SEED`` are 1. Writing 0 to ``SHIFT_LEN`` or ``SEED`` is not
-refused, and must be avoided.
+and, with the same addresses, from the TAP's ``REG_ACCESS`` register. Over
+AHB-Lite, ``ID`` and ``STATUS`` answer in the ``hclk`` domain. Every other
+address, unlisted ones included, is a core-domain address reached through a
+four-phase handshake (about 10 ``hclk`` cycles for a write, with
+``ahb_hreadyout`` low meanwhile). A write to ``CTRL`` with ``START`` while
+no session or memory BIST runs is answered only after the session table has
+been checked, and holds the core's register bus for up to ``GROUPS`` + 8 core
+cycles. After reset ``GROUPS`` and every ``TABLE`` entry are 0, ``SHIFT_LEN``
+and ``SEED`` are 1. Writing 0 to ``SHIFT_LEN`` or ``SEED`` is not refused, and
+must be avoided.
+
+Unlisted addresses read 0 and ignore writes. Bits that a register does not
+list read 0 and ignore writes (for example ``STATUS`` bits 31 to 24 and
+``GROUPS`` bits 31 to 7), and ``CTRL`` reads 0. A write to a read-only
+register is ignored and answered OKAY. A ``REG_ACCESS`` read of ``STATUS``
+returns the core's own status, not the ``hclk`` copy, so its ``CORE_RESET``
+bit reads 0.
 
 .. list-table::
    :header-rows: 1
@@ -450,12 +479,23 @@ ended), 2 ``PASS`` (it ended with every tile passing), 3 ``REFUSED`` (the last
 (any macro failed), 7 ``CORE_RESET`` (the core domain is in reset), 15 to 8
 ``TILE_FAIL`` (one bit per tile), 22 to 16 ``FAIL_GROUP`` (the first group that
 failed in any tile, 127 if none), 23 ``MAP_ERROR`` (a tile reported a status
-flag). A write to ``CTRL`` with ``START`` sets ``BUSY`` and clears ``DONE``,
-``PASS``, ``REFUSED``, ``TILE_FAIL`` and ``MAP_ERROR`` (``FAIL_GROUP`` to 127)
-in the ``hclk`` copy in the same cycle, and the copy follows the core again
-only once the request has been taken, so a poll after a ``START`` that
-starts a session never returns the previous session's result. For an ignored
-``START`` see Where requests meet.
+flag).
+
+The ``hclk`` copy is refreshed from a snapshot of the core's status, and a
+new snapshot is taken as soon as the last one has been acknowledged, every
+4.3 to 6.4 ns at the rated clocks. The copy shows a change of the core's
+status within two snapshots, at most 10.2 ns or nine ``hclk`` cycles after
+the ``core_clk`` edge that made it.
+
+A write to ``CTRL`` with ``START`` puts the ``START`` override on the
+``hclk`` copy for every read that follows it (``BUSY`` set, ``DONE``,
+``PASS``, ``REFUSED``, ``TILE_FAIL`` and ``MAP_ERROR`` clear, ``FAIL_GROUP``
+127). A write with ``MBIST_START`` and without ``START`` puts the
+``MBIST_START`` override on it instead (``MBIST_BUSY`` set, ``MBIST_DONE``
+and ``MBIST_FAIL`` clear). The copy follows the core again only after two
+snapshots taken after the core has answered the write, so a poll after either
+write never ends on the previous run's result. For a ``START`` or
+``MBIST_START`` that is refused or ignored see Where requests meet.
 
 SRAM access
 ~~~~~~~~~~~
@@ -474,6 +514,7 @@ beats 2(4r + m) and 2(4r + m) + 1. Golden entry g, the expected W-bit signature
 of slice phase(g) at the end of group g, lies in rows 2g and 2g + 1 of both
 golden macros: bits 63 to 0 in golden macro 0 row 2g, 127 to 64 in macro 1 row
 2g, 191 to 128 in macro 0 row 2g + 1 and 255 to 192 in macro 1 row 2g + 1.
+Bits W to 255 of a golden entry are ignored.
 
 Sessions
 ~~~~~~~~
@@ -481,8 +522,9 @@ Sessions
 ``START`` is refused, with ``REFUSED`` set and nothing else changed, when
 ``GROUPS`` is 0 or above 85, or when any group g below ``GROUPS`` has a
 pattern count of 0 or lasts fewer than ``GROUP_MIN_CYCLES`` (64) cycles, a
-group lasting (``SHIFT_LEN`` + phase + 1) times its pattern count. A ``START``
-while a session or MBIST runs is ignored.
+group lasting (``SHIFT_LEN`` + phase + 1) times its pattern count. It is
+refused in the same way while memory BIST alone runs. A ``START`` while a
+session runs is ignored.
 
 A session sends ``CLEAR``, the seed and the shift length to every tile,
 streams map 0, then sends ``GROUP`` for each group, exactly as many cycles
@@ -515,8 +557,7 @@ TAP
 
 The instruction register has 4 bits and captures 0001. ``tdo`` changes on the
 falling edge of ``tck``. ``trst_n`` low resets the controller to
-Test-Logic-Reset without a ``tck`` edge; TMS must be high on the first rising
-``tck`` edge after ``trst_n`` rises.
+Test-Logic-Reset without a ``tck`` edge.
 
 .. list-table::
    :header-rows: 1
@@ -550,7 +591,11 @@ Test-Logic-Reset without a ``tck`` edge; TMS must be high on the first rising
      - also every unlisted code
 
 Data shifts least significant bit first. An access started by Update-DR
-completes within four ``tck`` cycles, so a tester that spends four cycles in
+reaches the core domain on the second rising ``tck`` edge after Update-DR, and
+its result returns on ``tck`` edges too, so ``tck`` must keep running after
+Update-DR until ``DONE`` has been captured. The access completes within four
+``tck`` cycles, plus ``GROUPS`` + 8 core cycles for each ``START`` checked on
+the register bus ahead of it or by it. A tester that spends that time in
 Run-Test/Idle before the next Capture-DR reads ``DONE`` as 1.
 
 Where requests meet
@@ -586,18 +631,30 @@ the two can only meet there, at the SRAMs and in the session control.
      - Answered ERROR and not carried out, from the cycle that memory BIST is
        started until it is no longer busy, and for the whole session.
        Nothing reaches the staging register.
-   * - ``START`` while a session or memory BIST runs
+   * - ``START`` while a session runs
      - Ignored and answered OKAY. ``REFUSED`` is not set. Over AHB-Lite the
-       ``hclk`` copy of ``STATUS`` shows ``BUSY`` set and ``DONE`` clear
-       until the second status copy after the write has completed, as for a
-       ``START`` that is taken, and then follows the core again. While memory BIST alone runs,
-       it then shows ``BUSY`` clear and the previous session's ``DONE`` and
-       ``PASS``. Check that ``BUSY`` and ``MBIST_BUSY`` are both clear before
-       you write ``START``.
+       ``hclk`` copy of ``STATUS`` shows the ``START`` override (section
+       Register map) until two snapshots after the write has been answered,
+       and then follows the core, which shows the running session and in the
+       end its result. A poll cannot tell that session from one of its own,
+       so start sessions from one port only, and check that ``BUSY`` is clear
+       before you write ``START``.
+   * - ``START`` while memory BIST alone runs
+     - Refused and answered OKAY. ``REFUSED`` is set and nothing else
+       changes. Over AHB-Lite the ``hclk`` copy of ``STATUS`` shows the
+       ``START`` override until two snapshots after the write has been
+       answered, and then the core's status with ``REFUSED`` set, so a poll
+       until ``DONE`` or ``REFUSED`` is 1 ends on ``REFUSED``.
    * - ``MBIST_START`` while a session or memory BIST runs
-     - Ignored and answered OKAY.
+     - Ignored and answered OKAY. Over AHB-Lite the ``hclk`` copy of
+       ``STATUS`` shows the ``MBIST_START`` override until two snapshots
+       after the write has been answered, and then follows the core. While
+       memory BIST runs, a poll then ends on the result of that run. While a
+       session runs without memory BIST, the core shows the last run's
+       ``MBIST_DONE`` and ``MBIST_FAIL``, so check that ``BUSY`` and
+       ``MBIST_BUSY`` are both clear before you write ``MBIST_START``.
    * - ``START`` and ``MBIST_START`` in one write
-     - ``START`` is taken and bit 8 is ignored. Memory BIST runs only if
+     - Handled as a ``START``, and bit 8 is ignored. Memory BIST runs only if
        ``WITH_MBIST`` is also set, as the peak-power case.
    * - ``START`` refused with ``WITH_MBIST`` or ``MBIST_START`` set
      - Nothing starts. ``WITH_MBIST`` without ``START`` has no effect.
@@ -608,17 +665,17 @@ the two can only meet there, at the SRAMs and in the session control.
        time, since it holds a single group. Memory BIST can end before or
        after the group.
    * - ``REG_ACCESS`` Update-DR while the previous access is still in flight
-     - The new access is refused and not carried out, and ``DONE`` and
-       ``ERROR`` are both set at once. When the earlier access then
-       completes, its own result replaces them (``ERROR`` clear for a good
-       access), so the refusal is no longer visible. Keep to the four cycles
-       in Run-Test/Idle after each Update-DR, and no access is refused this
-       way.
-   * - TAP ``STATUS`` captured soon after a ``START``
+     - The new access is refused and not carried out. ``DONE`` and ``ERROR``
+       are set at once, and every capture reads both as 1 until the next
+       access that is taken, although the earlier access still completes.
+       If that earlier access is a read, its data still replaces the last
+       read data. A tester that keeps to the Run-Test/Idle time of section
+       TAP has no access refused this way.
+   * - TAP ``STATUS`` captured soon after a ``START`` or ``MBIST_START``
      - The TAP's copy of the status follows the core through its own
-       snapshot handshake and has no ``START`` override. It shows a change
-       of the core's status within two snapshots, about seven ``tck``
-       cycles, and a capture before that returns the previous values.
+       snapshot handshake and has no override for either write. It shows a
+       change of the core's status within two snapshots, about seven
+       ``tck`` cycles, and a capture before that returns the previous values.
    * - ``MBIST_LOG`` or ``STATUS`` read while memory BIST runs
      - The logs are cleared when memory BIST starts and show the first
        failure found so far in each macro. ``MBIST_FAIL`` is the OR of the
@@ -653,15 +710,24 @@ Resets
        and ``STATUS.CORE_RESET`` is 1. The core end of the TAP crossing stays
        closed after the reset until the TAP side has been reset on its own
        ``tck`` edges, so a request left standing while ``tck`` was stopped is
-       never carried out again. An access in the first cycle after the core
-       is out of reset is carried out.
+       never carried out again. An access in flight when ``core_rst_n``
+       falls may have been carried out although it is answered ERROR. An
+       access in the first cycle after the core is out of reset is carried
+       out. ``clusterN_cp_out``, ``clusterN_chan_out`` and
+       ``clusterN_chan_se`` of all eight clusters are 0 from the fifth
+       ``core_clk`` edge, counting the first edge that samples
+       ``core_rst_n`` low as the first, until a session starts a group.
    * - ``hresetn``
-     - Resets the AHB slave, its ``hclk`` registers and the core end of the
-       AHB crossing, so a transfer in flight is dropped and not repeated. A
+     - Resets the AHB slave, its ``hclk`` registers and both ends of the AHB
+       crossing, so a transfer in flight is dropped and not repeated. A
        running session and MBIST continue. ``ahb_hreadyout`` is high from the
-       first ``hclk`` edge of the reset on, and a transfer in the first cycle
-       after it is taken: a ``STATUS`` read waits for the first copy from the
-       core, and a core-domain access waits for the crossing to reopen.
+       first ``hclk`` edge with ``hresetn`` low. A transfer whose address
+       phase is sampled by the first ``hclk`` edge with ``hresetn`` high is
+       taken, and it may get wait states: a ``STATUS`` read waits for the
+       first copy from the core, and a core-domain access waits for the
+       crossing to reopen.
    * - ``trst_n``
      - Resets the TAP controller at once and, through synchronizers, the core
        end of the TAP crossing. A session started from the TAP continues.
+       ``tdo_en`` is 0 from ``trst_n`` falling until the next Shift-IR or
+       Shift-DR, with or without ``tck``.

@@ -64,8 +64,9 @@ was removed to stay within one.
 
 The package ``lbist_pkg`` holds every size. The parameter that moves the
 design most is ``COMPACT_WIDTH`` (W), the compacted width of one phase slice.
-It is planned at 128 and may be set anywhere from 96 to 160 after the first
-synthesis. It is set only in the package and never at an instance, because
+It is planned at 128 and may be set to 96, 112, 128, 144 or 160 after the
+first synthesis, the widths for which ``lbist_pkg`` holds a MISR polynomial.
+It is set only in the package and never at an instance, because
 the hardened tile is instantiated without a parameter override.
 ``CLUSTER_LATENCY`` (L) is the cluster's response latency from ``cp_out`` to
 ``obs_in`` and is 4 core cycles. ``MAX_GROUPS`` (85) and ``GROUP_MIN_CYCLES``
@@ -311,21 +312,28 @@ Tile clock branches
 Resets
 ------
 
-Every flop resets synchronously, with one exception in the TAP. There is one
-reset input for each clock domain.
+Every flop resets synchronously, except two in the TAP: the flag that
+``trst_n`` sets and the ``tdo_en`` register. There is one reset input for each
+clock domain.
 
 * ``core_rst_n`` is asynchronous to every clock and enters through
   ``lbist_reset_sync``, where its assertion and release each take two
   ``core_clk`` edges. The tiles get it already synchronized on their
   ``core_rst_n`` port, pipelined through the broadcast stages.
-* ``hresetn`` is released on an ``hclk`` edge, as AHB-Lite requires, and is
-  used through one flop. ``ahb_hreadyout`` is high while it is low.
+* ``hresetn`` is released on an ``hclk`` edge, as AHB-Lite requires. The AHB
+  slave, the ``hclk`` end of its crossing and its status copy reset on
+  ``hresetn`` itself, so the first ``hclk`` edge with ``hresetn`` high takes a
+  transfer. Only the core end of the crossing takes it through one ``hclk``
+  flop and then ``lbist_reset_sync`` in ``core_clk``. ``ahb_hreadyout`` is high
+  while ``hresetn`` is low.
 * ``trst_n`` sets a flag asynchronously. While the flag is set it forces the
   TAP state, the instruction register and ``tdo_en`` to their reset values.
-  ``tdo`` is not driven while ``tdo_en`` is low, and its value is undefined
-  until the first shift. The TAP is in Test-Logic-Reset at once, even with
-  ``tck`` stopped. The first ``tck`` edge after ``trst_n`` rises clears the flag, and
-  the TAP follows TMS from that edge.
+  ``trst_n`` also clears the falling-edge ``tdo_en`` register asynchronously,
+  because no falling edge may come while ``tck`` is stopped. ``tdo`` is not
+  driven while ``tdo_en`` is low, and its value is undefined until the first
+  shift. The TAP is in Test-Logic-Reset at once, even with ``tck`` stopped.
+  The first ``tck`` edge after ``trst_n`` rises clears the flag, and the TAP
+  follows TMS from that edge.
 
 A reset of one domain alone leaves the other two running. Each reset is also
 synchronized into every domain that it exchanges a handshake with, so that
@@ -463,10 +471,10 @@ drives it from stage B next to the tile. The budget across that boundary is
 the project's own and is split evenly between the two sides.
 
 The scheduler refuses a session with more groups than the map SRAMs hold or
-with a group shorter than ``GROUP_MIN_CYCLES``. A ``START`` write sets
-``BUSY`` and clears ``DONE`` in the ``hclk`` copy of the status at once. A
-poll then never returns the previous session's result, provided that no
-session or memory BIST was running, since such a ``START`` is ignored.
+with a group shorter than ``GROUP_MIN_CYCLES``, and a ``START`` while memory
+BIST alone runs. A ``START`` write shows a running session with no result in
+the ``hclk`` copy of the status at once, and an ``MBIST_START`` write a
+running memory BIST, so a poll never returns the previous run's result.
 
 
 Memories
@@ -638,8 +646,9 @@ A lockup latch (DLLx1) ends every tile chain and every top segment that
 enters a tile, and stands at every clock-domain change inside a top segment.
 The top's repair may size a lockup latch up (six DLLx2 in run top-route-4).
 Three registers of the TAP are not swapped and stay off the chains: the
-falling-edge ``tdo`` and ``tdo_en`` registers, whose scan twin has only a QN
-output, and the asynchronous flag set by ``trst_n``, which has none.
+falling-edge ``tdo`` register, whose scan twin has only a QN output, and the
+flag and the falling-edge ``tdo_en`` register that ``trst_n`` reaches
+asynchronously, which have none.
 
 The chain definitions are a hand-off view. ``make scan-defs`` traces them
 from the routed databases of both levels, and *Integration notes*, section
@@ -820,8 +829,8 @@ Verification
 
 The reference model comes before the RTL. From a session (table, maps,
 goldens, seed and shift length) and the cluster model it computes every tile
-output, every readout beat and every compare result, for any W from 96 to
-160. Both testbenches are self-checking against it.
+output, every readout beat and every compare result, for each W that
+``lbist_pkg`` supports. Both testbenches are self-checking against it.
 
 Both testbenches use one cluster model. L = ``CLUSTER_LATENCY``. The word at
 ``obs_in`` in cycle u is F applied to the tile outputs of cycle u - L. Before
@@ -911,6 +920,24 @@ You select a run with ``+test=NAME``.
    * - ``reset_tap``
      - ``trst_n`` alone without ``tck`` during a running session, and a TAP
        access in the first cycle after it
+   * - ``ahb_first``
+     - a ``SEED`` write and a ``SEED`` read whose address phase is sampled by
+       the first ``hclk`` edge with ``hresetn`` high
+   * - ``mbist_poll``
+     - a ``STATUS`` read pipelined behind an ``MBIST_START`` write after an
+       earlier March C- run has ended
+   * - ``start_mbist``
+     - an AHB-Lite ``START`` after a passing session while memory BIST started
+       from the TAP runs, polled until ``DONE`` or ``REFUSED``
+   * - ``tap_first``
+     - ``trst_n`` released with TMS 0 at the first rising ``tck`` edge, with
+       ``tck`` running and stopped, then an ``IDCODE`` scan
+   * - ``tdo_en_trst``
+     - ``trst_n`` pulsed with ``tck`` stopped low in Shift-DR, and ``tdo_en``
+       low until the next shift
+   * - ``tap_refused``
+     - a ``REG_ACCESS`` Update-DR while a ``START`` is checked, and ``ERROR``
+       at the following capture
 
 On the final netlists you also run a scan shift through every chain, March C-
 on all six SRAMs driven through the TAP and one LBIST pattern group. A short
