@@ -45,6 +45,7 @@ module lbist_top_ahb (
   logic     error_pending = 1'b0;
   logic     reset_seen = 1'b0;
   logic     checks_on = 1'b0;
+  logic     manual = 1'b0;
 
   initial begin
     hsel <= 1'b0;
@@ -65,7 +66,9 @@ module lbist_top_ahb (
   endfunction
 
   always @(posedge hclk) begin
-    if (!hresetn) begin
+    if (manual) begin
+      reset_seen = 1'b0;
+    end else if (!hresetn) begin
       // Drop every transfer, as a master in reset does
       if (data_busy) begin
         complete('0, 1'b0, 1'b1);
@@ -175,6 +178,46 @@ module lbist_top_ahb (
     if (dropped) begin
       fail($sformatf("AHB read of 0x%04h lost to a reset", addr));
     end
+  endtask
+
+  // Drive an address phase by hand, outside the queue
+  // Set manual first and call it just after an edge. The queue starts a transfer only on an edge
+  // with hresetn high, so it can never place an address phase right after the edge that releases
+  // hresetn.
+  task automatic drive_address(input logic write, input logic [15:0] addr);
+    hsel <= 1'b1;
+    htrans <= NONSEQ;
+    haddr <= addr;
+    hwrite <= write;
+  endtask
+
+  // Finish a hand-driven transfer, counting the cycles that held its address and data phases
+  // The response is sampled on the falling edge, and the bus changes 100 ps after the rising edge.
+  task automatic finish_transfer(input logic [31:0] data, output logic [31:0] rdata, output logic error,
+                                 output int held, output int waits);
+    held = 0;
+    @(negedge hclk);
+    while (!hreadyout) begin
+      held++;
+      @(negedge hclk);
+    end
+    @(posedge hclk);
+    #0.1;
+    hsel <= 1'b0;
+    htrans <= IDLE;
+    hwrite <= 1'b0;
+    hwdata <= data;
+
+    waits = 0;
+    @(negedge hclk);
+    while (!hreadyout) begin
+      waits++;
+      @(negedge hclk);
+    end
+    rdata = hrdata;
+    error = hresp;
+    @(posedge hclk);
+    #0.1;
   endtask
 
 endmodule

@@ -22,6 +22,9 @@ module lbist_top_tap (
   logic   running = 1'b0;
   logic   checks_on = 1'b0;
   state_t state = RESET;
+  int     enable_misses = 0;
+  int     shift_edges = 0;
+  int     shift_enabled = 0;
   event   last_shift;
 
   // trst_n falls at 1 ns, so that the TAP's asynchronous flag sees an edge whatever value a
@@ -68,8 +71,17 @@ module lbist_top_tap (
     if (!trst_n) begin
       state <= RESET;
     end else begin
-      if (checks_on && tdo_en !== (state == SHIFT_DR || state == SHIFT_IR)) begin
-        fail($sformatf("tdo_en is %0b in TAP state %s", tdo_en, state.name()));
+      if (tdo_en !== in_shift()) begin
+        enable_misses++;
+        if (checks_on) begin
+          fail($sformatf("tdo_en is %0b in TAP state %s", tdo_en, state.name()));
+        end
+      end
+      if (in_shift()) begin
+        shift_edges++;
+        if (tdo_en === 1'b1) begin
+          shift_enabled++;
+        end
       end
       if (state == SHIFT_DR && tms) begin
         -> last_shift;
@@ -77,6 +89,14 @@ module lbist_top_tap (
       state <= next_state(state, tms);
     end
   end
+
+  function automatic logic in_shift();
+    return state == SHIFT_DR || state == SHIFT_IR;
+  endfunction
+
+  function automatic string state_name();
+    return state.name();
+  endfunction
 
   // Drive TMS and TDI on the falling edge, sample TDO on the rising edge
   task automatic step(input logic mode, input logic data, output logic out);
@@ -171,6 +191,41 @@ module lbist_top_tap (
     running = 1'b1;
     @(posedge tck);
     step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic hold_trst();
+    tms = 1'b1;
+    trst_n = 1'b0;
+  endtask
+
+  // Pulse trst_n with tck running, asserted and released while tck is high
+  // TMS is 1 at the release and 0 on the first rising edge after it, which leaves the
+  // controller in Run-Test/Idle.
+  task automatic trst_running(input int cycles);
+    running = 1'b1;
+    @(posedge tck);
+    #(HALF_PERIOD / 2.0);
+    hold_trst();
+    repeat (cycles) @(posedge tck);
+    #(HALF_PERIOD / 2.0);
+    trst_n = 1'b1;
+    @(negedge tck);
+    tms = 1'b0;
+    @(posedge tck);
+  endtask
+
+  // Pulse trst_n with tck parked low, and set TMS to 0 before tck restarts
+  task automatic trst_stopped(input int cycles);
+    stop();
+    #(HALF_PERIOD / 2.0);
+    hold_trst();
+    #(2.0 * HALF_PERIOD * cycles);
+    trst_n = 1'b1;
+    #(HALF_PERIOD / 2.0);
+    tms = 1'b0;
+    #(HALF_PERIOD / 2.0);
+    running = 1'b1;
+    @(posedge tck);
   endtask
 
   // Park tck low after its current period

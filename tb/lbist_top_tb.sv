@@ -1899,6 +1899,390 @@ module lbist_top_tb;
     reg_check(map_address(1, 220, 3), 32'h0000_9999);
   endtask
 
+  // First AHB transfer after hresetn run
+
+  // Pulse hresetn for three hclk cycles and start a transfer just after the edge that releases it
+  // The transfer's address phase is then sampled by the first edge with hresetn high. Both change
+  // 100 ps after the edge, because a change made on the edge itself races the slave's flops.
+  task automatic first_transfer(input logic write, input logic [15:0] addr, input logic [31:0] wdata,
+                                output logic [31:0] rdata, output logic error, output int held, output int waits);
+    ahb.manual = 1'b1;
+    @(posedge hclk);
+    #0.1;
+    hresetn <= 1'b0;
+    repeat (3) @(posedge hclk);
+    #0.1;
+    hresetn <= 1'b1;
+    ahb.drive_address(write, addr);
+    ahb.finish_transfer(wdata, rdata, error, held, waits);
+    ahb.manual = 1'b0;
+  endtask
+
+  function automatic string response_name(logic error);
+    return error ? "ERROR" : "OKAY";
+  endfunction
+
+  task automatic run_ahb_first();
+    logic [31:0] data;
+    logic [31:0] seed;
+    logic        error;
+    int          held;
+    int          waits;
+
+    // Hold a known SEED, which hresetn leaves alone
+    reg_write(ADDR_SEED, 32'h1111_1111);
+    reg_check(ADDR_SEED, 32'h1111_1111);
+
+    // Write SEED in the first cycle after hresetn
+    note("ahb_first: SEED write with its address phase on the first edge with hresetn high");
+    first_transfer(1'b1, ADDR_SEED, 32'h2222_2222, data, error, held, waits);
+    if (held != 0) begin
+      fail($sformatf("ahb_first: ahb_hreadyout low on the first %0d edges with hresetn high", held));
+    end
+    reg_read(ADDR_SEED, seed);
+    if (seed != 32'h2222_2222) begin
+      fail($sformatf("ahb_first: SEED write in the first cycle after hresetn answered %s after %0d wait states, but SEED reads %08h, not 22222222",
+                     response_name(error), waits, seed));
+    end else if (error) begin
+      fail("ahb_first: SEED write in the first cycle after hresetn carried out but answered ERROR");
+    end else begin
+      note($sformatf("ahb_first: SEED write carried out, %0d wait states", waits));
+    end
+
+    // Read SEED in the first cycle after a second pulse
+    reg_write(ADDR_SEED, 32'h3333_3333);
+    reg_check(ADDR_SEED, 32'h3333_3333);
+    note("ahb_first: SEED read with its address phase on the first edge with hresetn high");
+    first_transfer(1'b0, ADDR_SEED, 32'h0, data, error, held, waits);
+    if (held != 0) begin
+      fail($sformatf("ahb_first: ahb_hreadyout low on the first %0d edges with hresetn high", held));
+    end
+    if (error || data != 32'h3333_3333) begin
+      fail($sformatf("ahb_first: SEED read in the first cycle after hresetn returned %08h with %s after %0d wait states, but SEED holds 33333333",
+                     data, response_name(error), waits));
+    end else begin
+      note($sformatf("ahb_first: SEED read returned %08h, %0d wait states", data, waits));
+    end
+    reg_check(ADDR_SEED, 32'h3333_3333);
+    reg_check(ADDR_ID, ID_VALUE);
+  endtask
+
+  // Memory BIST poll run
+
+  localparam int MBIST_IDLE_FIRST = 20;
+  localparam int MBIST_IDLE_LAST = 24;
+
+  task automatic wait_mbist_done(input string label, output logic [31:0] status);
+    int polls;
+    polls = 0;
+    do begin
+      reg_read(ADDR_STATUS, status);
+      polls++;
+    end while (!(status[MBIST_DONE] && !status[MBIST_BUSY]) && polls < 20000);
+    if (!status[MBIST_DONE] || status[MBIST_BUSY]) begin
+      fail($sformatf("%s: MBIST did not end (STATUS %08h)", label, status));
+      finish_run();
+    end
+  endtask
+
+  // Start March C- again once the last run has ended, with a STATUS read right behind the write
+  task automatic restart_mbist(input int idle);
+    logic [31:0] status;
+    logic [31:0] data;
+    logic        error;
+    logic        dropped;
+    logic        ended;
+    logic        busy_seen;
+    int          write_ticket;
+    int          ticket;
+    int          polls;
+    int          stale_polls;
+    real         written_ns;
+    real         busy_first_ns;
+    real         busy_last_ns;
+    real         cycles;
+    string       label;
+
+    label = $sformatf("mbist_poll, MBIST_START %0d cycles after the last run ended", idle);
+    repeat (idle) @(posedge hclk);
+    #0.1;
+    ahb.issue(1'b1, ADDR_CTRL, CTRL_MBIST_START, write_ticket);
+    ahb.issue(1'b0, ADDR_STATUS, 32'h0, ticket);
+    ahb.collect(write_ticket, data, error, dropped);
+    if (error || dropped) begin
+      fail($sformatf("%s: write not OKAY", label));
+    end
+    written_ns = $realtime;
+
+    // Poll until this run ends
+    // A read that shows a finished run before March C- can have ended carries the previous result.
+    busy_seen = 1'b0;
+    busy_first_ns = -1.0;
+    busy_last_ns = -1.0;
+    polls = 0;
+    stale_polls = 0;
+    do begin
+      ahb.collect(ticket, status, error, dropped);
+      polls++;
+      if (error || dropped) begin
+        fail($sformatf("%s: STATUS read %0d not OKAY", label, polls));
+      end
+      if (status[MBIST_BUSY]) begin
+        if (!busy_seen) begin
+          busy_first_ns = $realtime;
+        end
+        busy_seen = 1'b1;
+        busy_last_ns = $realtime;
+      end
+      ended = status[MBIST_DONE] && !status[MBIST_BUSY];
+      cycles = ($realtime - written_ns) / core_period;
+      if (ended && (!busy_seen || cycles < 5120.0 - 16.0)) begin
+        stale_polls++;
+        if (stale_polls == 1) begin
+          fail($sformatf("%s: STATUS read %0d, %0.0f core cycles after the write, shows MBIST_DONE 1 and MBIST_BUSY 0 (STATUS %08h), the previous run's result",
+                         label, polls, cycles, status));
+        end
+      end
+      if (!(busy_seen && ended) && polls < 20000) begin
+        ahb.issue(1'b0, ADDR_STATUS, 32'h0, ticket);
+      end
+    end while (!(busy_seen && ended) && polls < 20000);
+    if (!(busy_seen && ended)) begin
+      fail($sformatf("%s: March C- did not end (STATUS %08h)", label, status));
+      finish_run();
+    end
+
+    // Check the clean result
+    check_mbist_length(label, busy_first_ns, busy_last_ns);
+    if (status[MBIST_FAIL]) begin
+      fail($sformatf("%s: MBIST_FAIL set (STATUS %08h)", label, status));
+    end
+    check_mbist_logs_ahb(label);
+    note($sformatf("%s: ended after %0d reads, %0d showing the previous result (STATUS %08h)", label, polls, stale_polls,
+                   status));
+  endtask
+
+  task automatic run_mbist_poll();
+    logic [31:0] status;
+
+    lbist_sram_fault_pkg::clear_faults();
+    load_mbist_log("march_clean");
+    check_mode = QUIET;
+
+    // Run March C- once so that MBIST_DONE is set
+    note("mbist_poll: first March C- over AHB");
+    reg_write(ADDR_CTRL, CTRL_MBIST_START);
+    wait_mbist_done("mbist_poll, first March C-", status);
+    if (status[MBIST_FAIL]) begin
+      fail($sformatf("mbist_poll: first March C- shows MBIST_FAIL (STATUS %08h)", status));
+    end
+
+    // Restart it over one round of the status copy
+    // The hclk copy of STATUS is refreshed every five or six hclk cycles, and whether a read right
+    // behind the write can meet an old copy depends on where the write falls in that round. The
+    // idle time is therefore stepped by one cycle, five times.
+    for (int idle = MBIST_IDLE_FIRST; idle <= MBIST_IDLE_LAST; idle++) begin
+      restart_mbist(idle);
+    end
+  endtask
+
+  // START during memory BIST run
+
+  task automatic run_start_mbist();
+    logic [31:0] status;
+    logic [48:0] captured;
+    int          polls;
+
+    // Pass a session
+    load_session("one_group");
+    run_session("start_mbist, session", CTRL_START, status);
+    expect_pass(status, "start_mbist, session");
+
+    // Check both busy flags as a host does before START
+    reg_read(ADDR_STATUS, status);
+    if (status[BUSY] || status[MBIST_BUSY]) begin
+      fail($sformatf("start_mbist: STATUS %08h before START, BUSY %0b, MBIST_BUSY %0b", status, status[BUSY],
+                     status[MBIST_BUSY]));
+    end
+
+    // Start memory BIST from the TAP
+    note("start_mbist: MBIST_START over REG_ACCESS, then START over AHB");
+    lbist_sram_fault_pkg::clear_faults();
+    tap_select(IR_REG_ACCESS);
+    tap.access(1'b1, ADDR_CTRL, CTRL_MBIST_START, captured);
+
+    // Write START and poll, testing REFUSED ahead of DONE
+    check_mode = QUIET;
+    reg_write(ADDR_CTRL, CTRL_START);
+    polls = 0;
+    do begin
+      reg_read(ADDR_STATUS, status);
+      polls++;
+    end while (!status[REFUSED] && !status[DONE] && polls < 20000);
+    if (status[REFUSED]) begin
+      note($sformatf("start_mbist: START refused after %0d reads (STATUS %08h)", polls, status));
+    end else if (status[DONE]) begin
+      fail($sformatf("start_mbist: START while memory BIST runs answered OKAY, and the poll ended on DONE with REFUSED 0 after %0d reads (STATUS %08h, PASS %0b), the previous session's result",
+                     polls, status, status[PASS]));
+    end else begin
+      fail($sformatf("start_mbist: neither DONE nor REFUSED after START (STATUS %08h)", status));
+    end
+
+    // Check that memory BIST ran and no session started
+    tap.access(1'b0, ADDR_ID, 32'h0, captured);
+    if (!captured[32] || captured[33]) begin
+      fail($sformatf("start_mbist: MBIST_START over REG_ACCESS: DONE %0b, ERROR %0b", captured[32], captured[33]));
+    end
+    wait_mbist_done("start_mbist", status);
+    if (status[BUSY] || status[MBIST_FAIL]) begin
+      fail($sformatf("start_mbist: STATUS %08h after memory BIST, BUSY %0b, MBIST_FAIL %0b", status, status[BUSY],
+                     status[MBIST_FAIL]));
+    end
+    expect_quiet(100, "start_mbist, after memory BIST");
+  endtask
+
+  // TAP reset release run
+
+  // Scan IDCODE straight after a trst_n pulse
+  // The driver's edge check is held off for the scan and its counts are reported instead.
+  task automatic idcode_after_trst(input string label);
+    logic [63:0] captured;
+    int          misses;
+    int          edges;
+    int          enabled;
+
+    tap_instruction = IR_IDCODE;
+    misses = tap.enable_misses;
+    edges = tap.shift_edges;
+    enabled = tap.shift_enabled;
+    tap.checks_on = 1'b0;
+    tap.shift_dr(32, 64'h0, captured);
+    tap.checks_on = 1'b1;
+    misses = tap.enable_misses - misses;
+    edges = tap.shift_edges - edges;
+    enabled = tap.shift_enabled - enabled;
+    if (captured[31:0] !== IDCODE_VALUE) begin
+      fail($sformatf("tap_first, %s: IDCODE scan after trst_n read %08h, expected %08h", label, captured[31:0],
+                     IDCODE_VALUE));
+    end
+    if (misses != 0 || enabled != edges) begin
+      fail($sformatf("tap_first, %s: tdo_en high on %0d of %0d Shift-DR edges, wrong on %0d edges of the scan", label,
+                     enabled, edges, misses));
+    end
+    if (captured[31:0] === IDCODE_VALUE && misses == 0) begin
+      note($sformatf("tap_first, %s: IDCODE read, tdo_en high in Shift-DR", label));
+    end
+  endtask
+
+  task automatic run_tap_first();
+    note("tap_first: trst_n released while tck is high, TMS 0 on the next rising edge");
+    tap.trst_running(3);
+    idcode_after_trst("tck running");
+
+    // Bring the controller back with TMS high on the first edge
+    tap.pulse_trst(30.0);
+    tap.leave_reset();
+    tap_check_idcode("tap_first, after a second trst_n");
+
+    note("tap_first: trst_n released with tck stopped low, TMS 0 before tck restarts");
+    tap.trst_stopped(3);
+    idcode_after_trst("tck stopped");
+  endtask
+
+  // tdo_en across trst_n run
+
+  // Watch tdo_en between tck edges
+  // It may rise only on a falling edge in Shift-DR or Shift-IR. The driver samples it on rising edges only.
+  logic enable_watch = 1'b0;
+
+  always @(tdo_en) begin
+    if (enable_watch && tdo_en !== 1'b0 && !tap.in_shift()) begin
+      fail($sformatf("tdo_en_trst: tdo_en rose to %0b outside Shift-DR and Shift-IR, in TAP state %s after trst_n (tck %0b)",
+                     tdo_en, tap.state_name(), tck));
+    end
+  end
+
+  task automatic run_tdo_en_trst();
+    // Stop tck in Shift-DR of a BYPASS scan
+    note("tdo_en_trst: BYPASS scan, tck stopped low in Shift-DR");
+    tap_select(IR_BYPASS);
+    tap.steps(1'b1, 1);
+    tap.steps(1'b0, 5);
+    tap.stop();
+    #1;
+    if (tdo_en !== 1'b1) begin
+      fail($sformatf("tdo_en_trst: tdo_en %0b with tck stopped in Shift-DR", tdo_en));
+    end
+
+    // Pulse trst_n with tck stopped
+    tap.hold_trst();
+    #0.1;
+    if (tdo_en !== 1'b0) begin
+      fail($sformatf("tdo_en_trst: tdo_en %0b just after trst_n fell", tdo_en));
+    end
+    enable_watch = 1'b1;
+    #60;
+    tap.release_trst();
+    #5;
+
+    // Restart tck with TMS high and scan IDCODE
+    note("tdo_en_trst: tck restarts in Test-Logic-Reset");
+    tap.leave_reset();
+    tap_instruction = IR_IDCODE;
+    tap_check_idcode("tdo_en_trst, after trst_n");
+    enable_watch = 1'b0;
+  endtask
+
+  // Refused REG_ACCESS run
+
+  task automatic run_tap_refused();
+    logic [48:0] request;
+    logic [63:0] scan;
+    logic [31:0] status;
+    logic        unused;
+
+    // Build a table that is refused at its last entry
+    load_case("groups85");
+    configure();
+    reg_write(ADDR_TABLE + 16'(4 * (MAX_GROUPS - 1)), 32'h0);
+    reg_check(ADDR_TABLE + 16'(4 * (MAX_GROUPS - 1)), 32'h0);
+    check_mode = QUIET;
+    tap_select(IR_REG_ACCESS);
+
+    // Scan START and end in Update-DR
+    note("tap_refused: START over REG_ACCESS, then a second Update-DR while it is in flight");
+    request = {1'b1, ADDR_CTRL, CTRL_START};
+    tap.steps(1'b1, 1);
+    tap.steps(1'b0, 2);
+    for (int i = 0; i < 49; i++) begin
+      tap.step(i == 48, request[i], unused);
+    end
+    tap.steps(1'b1, 1);
+
+    // Go straight round to Update-DR with the captured bits, a read of address 0
+    tap.steps(1'b1, 1);
+    tap.steps(1'b0, 1);
+    tap.steps(1'b1, 2);
+
+    // Enter Run-Test/Idle, stay 16 cycles and capture
+    tap.steps(1'b0, 17);
+    tap.shift_dr(49, {15'h0, 1'b0, ADDR_ID, 32'h0}, scan);
+    if (!scan[32] || !scan[33]) begin
+      fail($sformatf("tap_refused: REG_ACCESS refused while a START was in flight, but the next capture shows DONE %0b, ERROR %0b (data %08h)",
+                     scan[32], scan[33], scan[31:0]));
+    end else begin
+      note("tap_refused: the refused access captured with DONE 1, ERROR 1");
+    end
+    tap.steps(1'b0, 4);
+
+    // Check that the START itself was refused by the table check
+    reg_read(ADDR_STATUS, status);
+    if (!status[REFUSED] || status[BUSY]) begin
+      fail($sformatf("tap_refused: START with entry 84 empty not refused (STATUS %08h)", status));
+    end
+    expect_quiet(100, "tap_refused");
+  endtask
+
   real   watchdog_ns = 0.0;
 
   // Allow about twice each run's own length
@@ -1910,6 +2294,7 @@ module lbist_top_tb;
       "collide":    return 60000.0;
       "reset_core": return 60000.0;
       "reset_tap":  return 40000.0;
+      "mbist_poll": return 60000.0;
       default:      return 20000.0;
     endcase
   endfunction
@@ -1935,6 +2320,12 @@ module lbist_top_tb;
       "reset_core":   run_reset_core();
       "reset_fabric": run_reset_fabric();
       "reset_tap":    run_reset_tap();
+      "ahb_first":    run_ahb_first();
+      "mbist_poll":   run_mbist_poll();
+      "start_mbist":  run_start_mbist();
+      "tap_first":    run_tap_first();
+      "tdo_en_trst":  run_tdo_en_trst();
+      "tap_refused":  run_tap_refused();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     repeat (20) @(posedge core_clk);
