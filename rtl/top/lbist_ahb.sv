@@ -71,6 +71,7 @@ module lbist_ahb
   start_state_t start_state;
   logic         start_count;
   logic         start_write;
+  logic         mbist_start_write;
   logic         start_mbist;
 
   // Take hresetn itself, which is released on an hclk edge, so that a transfer sampled by the
@@ -225,21 +226,22 @@ module lbist_ahb
     .updated    (status_updated)
   );
 
-  // Show a START at once as a running session with no result, and an MBIST_START as a running
-  // memory BIST with no result, and follow the core again only after two snapshots taken after
-  // the core answered it
-  assign start_write = request && phase_write && (phase_word == WORD_CTRL) && (ahb_hwdata[0] || ahb_hwdata[8]);
-
-  always_ff @(posedge hclk) begin
-    if (start_write) begin
-      start_mbist <= !ahb_hwdata[0];
-    end
-  end
+  // Show a START at once as a running session with no result, and follow the core again only
+  // after two snapshots taken after the core answered it. An MBIST_START is shown as a running
+  // memory BIST with no result in the same way, but only while the copy shows that it can be
+  // taken: an ignored one must not show MBIST_BUSY, and it must not cut a START's override short.
+  assign start_write = request && phase_write && (phase_word == WORD_CTRL) && ahb_hwdata[0];
+  assign mbist_start_write = request && phase_write && (phase_word == WORD_CTRL) && !ahb_hwdata[0] && ahb_hwdata[8]
+    && !status_copy[0] && !status_copy[4] && (start_state == START_NONE || start_mbist);
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       start_state <= START_NONE;
+      start_mbist <= 1'b0;
       start_count <= 1'b0;
+    end else if (start_write || mbist_start_write) begin
+      start_state <= START_RESPONSE;
+      start_mbist <= mbist_start_write;
     end else begin
       case (start_state)
         START_RESPONSE: begin
@@ -259,9 +261,7 @@ module lbist_ahb
           end
         end
         default: begin
-          if (start_write) begin
-            start_state <= START_RESPONSE;
-          end
+          start_state <= START_NONE;
         end
       endcase
     end
