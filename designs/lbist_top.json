@@ -87,13 +87,7 @@
       "+test=collide",
       "+test=reset_core",
       "+test=reset_fabric",
-      "+test=reset_tap",
-      "+test=ahb_first",
-      "+test=mbist_poll",
-      "+test=start_mbist",
-      "+test=tap_first",
-      "+test=tdo_en_trst",
-      "+test=tap_refused"
+      "+test=reset_tap"
     ]
   },
   "spec": "doc/specification.rst",

@@ -53,8 +53,7 @@ yet.
        ``hresetn`` high takes a transfer, and ``ahb_hreadyout`` is high in
        reset. Only the crossing's core end takes ``hresetn``, through a flop
        and a reset synchronizer in ``core_clk``. The TAP is fixed as in S4.
-     - top bench ``reset_fabric``, ``ahb_first``, ``reset_tap`` and
-       ``tap_first``
+     - top bench ``reset_fabric`` and ``reset_tap``
    * - R4
      - A reset of one side of a handshake loses or repeats a transfer
      - A core reset during an AHB write clears the core side, so the
@@ -221,7 +220,7 @@ on the plan as it stood. The plan was fixed again as below.
        falling-edge ``tdo_en`` register asynchronously. The TAP is in
        Test-Logic-Reset at once and follows TMS from the first rising edge
        after the release.
-     - top bench ``reset_tap``, ``tap_first`` and ``tdo_en_trst``
+     - top bench ``reset_tap``
    * - S5
      - The next map could overwrite shadow masks before their swap
      - Mask beats of the next map sent right after a ``GROUP`` command

@@ -492,9 +492,11 @@ A write to ``CTRL`` with ``START`` puts the ``START`` override on the
 ``PASS``, ``REFUSED``, ``TILE_FAIL`` and ``MAP_ERROR`` clear, ``FAIL_GROUP``
 127). A write with ``MBIST_START`` and without ``START`` puts the
 ``MBIST_START`` override on it instead (``MBIST_BUSY`` set, ``MBIST_DONE``
-and ``MBIST_FAIL`` clear). The copy follows the core again only after two
-snapshots taken after the core has answered the write, so a poll after either
-write never ends on the previous run's result. For a ``START`` or
+and ``MBIST_FAIL`` clear), provided that the copy shows neither ``BUSY`` nor
+``MBIST_BUSY`` and no ``START`` override is in place. The copy follows the
+core again only after two snapshots taken after the core has answered the
+write, so a poll after either write never ends on the previous run's result.
+A later ``START`` starts its override again. For a ``START`` or
 ``MBIST_START`` that is refused or ignored see Where requests meet.
 
 SRAM access
@@ -646,13 +648,15 @@ the two can only meet there, at the SRAMs and in the session control.
        answered, and then the core's status with ``REFUSED`` set, so a poll
        until ``DONE`` or ``REFUSED`` is 1 ends on ``REFUSED``.
    * - ``MBIST_START`` while a session or memory BIST runs
-     - Ignored and answered OKAY. Over AHB-Lite the ``hclk`` copy of
-       ``STATUS`` shows the ``MBIST_START`` override until two snapshots
-       after the write has been answered, and then follows the core. While
-       memory BIST runs, a poll then ends on the result of that run. While a
-       session runs without memory BIST, the core shows the last run's
-       ``MBIST_DONE`` and ``MBIST_FAIL``, so check that ``BUSY`` and
-       ``MBIST_BUSY`` are both clear before you write ``MBIST_START``.
+     - Ignored and answered OKAY. The ``hclk`` copy of ``STATUS`` gets no
+       override when it already shows ``BUSY`` or ``MBIST_BUSY``, and keeps
+       following the core. While memory BIST runs, a poll then ends on the
+       result of that run. While a session runs without memory BIST, the
+       copy shows the last run's ``MBIST_DONE`` and ``MBIST_FAIL``, so check
+       that ``BUSY`` and ``MBIST_BUSY`` are both clear before you write
+       ``MBIST_START``. A session started from the TAP less than two
+       snapshots before the write may not show yet, and the write then gets
+       the override as if it had been taken.
    * - ``START`` and ``MBIST_START`` in one write
      - Handled as a ``START``, and bit 8 is ignored. Memory BIST runs only if
        ``WITH_MBIST`` is also set, as the peak-power case.

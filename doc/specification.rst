@@ -473,8 +473,9 @@ the project's own and is split evenly between the two sides.
 The scheduler refuses a session with more groups than the map SRAMs hold or
 with a group shorter than ``GROUP_MIN_CYCLES``, and a ``START`` while memory
 BIST alone runs. A ``START`` write shows a running session with no result in
-the ``hclk`` copy of the status at once, and an ``MBIST_START`` write a
-running memory BIST, so a poll never returns the previous run's result.
+the ``hclk`` copy of the status at once, and an ``MBIST_START`` write that
+the copy shows can be taken a running memory BIST, so a poll never returns
+the previous run's result.
 
 
 Memories
@@ -895,9 +896,13 @@ You select a run with ``+test=NAME``.
      - the peak-power case with its power window, then the reload and a
        passing session, with the throughput of all eight tiles
    * - ``march_tap``
-     - March C- on all six SRAMs started and read back through the TAP
+     - March C- on all six SRAMs started and read back through the TAP, and a
+       ``STATUS`` read pipelined behind an ``MBIST_START`` write after an
+       earlier March C- run has ended
    * - ``groups85``
-     - a passing 85-group session and a refused 86-group table
+     - a ``REG_ACCESS`` Update-DR while a ``START`` is checked against all 85
+       table entries, with ``ERROR`` at the following capture, then a passing
+       85-group session and a refused 86-group table
    * - ``short_group``
      - a refused table with a group shorter than ``GROUP_MIN_CYCLES``
    * - ``one_group``
@@ -907,7 +912,9 @@ You select a run with ``+test=NAME``.
    * - ``same_phase``
      - a session with every group on one phase
    * - ``poll``
-     - a second session polled from the first cycle after ``START``
+     - a second session polled from the first cycle after ``START``, then an
+       AHB-Lite ``START`` after a passing session while memory BIST started
+       from the TAP runs, polled until ``DONE`` or ``REFUSED``
    * - ``collide``
      - AHB and TAP accesses to one register or SRAM word in the same cycle,
        and accesses during a session
@@ -915,29 +922,16 @@ You select a run with ``+test=NAME``.
      - a core reset alone during an AHB write and during a TAP access (with
        ``tck`` stopped), and an access in the first cycle after it
    * - ``reset_fabric``
-     - ``hresetn`` alone during a transfer and a running session, and a
-       transfer in the first cycle after it
+     - ``hresetn`` alone during a transfer and a running session, a transfer
+       in the first cycle after it, and a ``SEED`` write and a ``SEED`` read
+       whose address phase is sampled by the first ``hclk`` edge with
+       ``hresetn`` high
    * - ``reset_tap``
      - ``trst_n`` alone without ``tck`` during a running session, and a TAP
-       access in the first cycle after it
-   * - ``ahb_first``
-     - a ``SEED`` write and a ``SEED`` read whose address phase is sampled by
-       the first ``hclk`` edge with ``hresetn`` high
-   * - ``mbist_poll``
-     - a ``STATUS`` read pipelined behind an ``MBIST_START`` write after an
-       earlier March C- run has ended
-   * - ``start_mbist``
-     - an AHB-Lite ``START`` after a passing session while memory BIST started
-       from the TAP runs, polled until ``DONE`` or ``REFUSED``
-   * - ``tap_first``
-     - ``trst_n`` released with TMS 0 at the first rising ``tck`` edge, with
+       access in the first cycle after it, then ``trst_n`` pulsed with ``tck``
+       stopped low in Shift-DR, with ``tdo_en`` low until the next shift, and
+       ``trst_n`` released with TMS 0 at the first rising ``tck`` edge, with
        ``tck`` running and stopped, then an ``IDCODE`` scan
-   * - ``tdo_en_trst``
-     - ``trst_n`` pulsed with ``tck`` stopped low in Shift-DR, and ``tdo_en``
-       low until the next shift
-   * - ``tap_refused``
-     - a ``REG_ACCESS`` Update-DR while a ``START`` is checked, and ``ERROR``
-       at the following capture
 
 On the final netlists you also run a scan shift through every chain, March C-
 on all six SRAMs driven through the TAP and one LBIST pattern group. A short

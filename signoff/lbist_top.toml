@@ -73,7 +73,7 @@ reason = "the fabric and TAP resets reach the far ends of their crossings only t
 scheme = "other"
 from = ["trst_n"]
 to = ["u_tap.trst_hold", "u_tap.tdo_en_q"]
-reason = "trst_n sets the TAP's asynchronous flag and clears the tdo_en register at once, and the first tck edge after its release clears the flag (IEEE 1149.1 asynchronous test reset); the flag feeds only the reset synchronisers and forces the controller's state, and the bench's reset_tap, tap_first and tdo_en_trst runs release trst_n with tck running and stopped"
+reason = "trst_n sets the TAP's asynchronous flag and clears the tdo_en register at once, and the first tck edge after its release clears the flag (IEEE 1149.1 asynchronous test reset); the flag feeds only the reset synchronisers and forces the controller's state, and the bench's reset_tap run releases trst_n with tck running and stopped, with TMS low on the first edge after the release, and checks tdo_en after a trst_n pulse with tck stopped in Shift-DR"
 
 [[crossing]]
 scheme = "qualified"

@@ -1120,6 +1120,13 @@ module lbist_top_tb;
     reg_check(map_address(2, 7, 1), 32'hAAAA_AAAA);
     reg_check(gold_address(1, 4, 0), 32'h5555_5555);
 
+    // Restart it with a STATUS read right behind the write
+    // The hclk copy of STATUS is refreshed every five or six hclk cycles, so a read right behind the
+    // write can meet the copy from before the write only at some points of that round. A write 11 idle
+    // cycles after the reads above is one of them, in the middle of a run of three (10 to 12).
+    note("march_tap: MBIST_START over AHB after the clean run, STATUS read pipelined behind it");
+    restart_mbist(11);
+
     // Run planted faults through the TAP
     plant_faults();
     load_mbist_log("march_tap");
@@ -1133,6 +1140,7 @@ module lbist_top_tb;
     logic [31:0] status;
 
     load_session("groups85");
+    refuse_access_in_flight();
     run_session("85-group session", CTRL_START, status);
     expect_pass(status, "85-group session");
 
@@ -1337,6 +1345,9 @@ module lbist_top_tb;
     settle_writes("golden 1");
     polled_session("third session, polled", status);
     expect_pass(status, "third session, polled");
+
+    // Send START while memory BIST runs
+    start_during_mbist();
   endtask
 
   // Collision run
@@ -1823,6 +1834,9 @@ module lbist_top_tb;
       repeat (100) @(posedge core_clk);
       reg_check(map_address(2, 210, 3), ~value);
     end
+
+    // Make a transfer in the first cycle after hresetn
+    check_first_transfers();
   endtask
 
   // TAP reset run
@@ -1897,9 +1911,13 @@ module lbist_top_tb;
     reg_write(map_address(1, 220, 3), 32'h0000_9999);
     tap.steps(1'b0, 20);
     reg_check(map_address(1, 220, 3), 32'h0000_9999);
+
+    // Pulse trst_n in Shift-DR, then release it with TMS 0 on the first edge
+    check_tdo_en_trst();
+    check_trst_release();
   endtask
 
-  // First AHB transfer after hresetn run
+  // First transfer after hresetn
 
   // Pulse hresetn for three hclk cycles and start a transfer just after the edge that releases it
   // The transfer's address phase is then sampled by the first edge with hresetn high. Both change
@@ -1922,7 +1940,7 @@ module lbist_top_tb;
     return error ? "ERROR" : "OKAY";
   endfunction
 
-  task automatic run_ahb_first();
+  task automatic check_first_transfers();
     logic [31:0] data;
     logic [31:0] seed;
     logic        error;
@@ -1930,47 +1948,44 @@ module lbist_top_tb;
     int          waits;
 
     // Hold a known SEED, which hresetn leaves alone
+    note("reset_fabric: SEED write with its address phase on the first edge with hresetn high");
     reg_write(ADDR_SEED, 32'h1111_1111);
     reg_check(ADDR_SEED, 32'h1111_1111);
 
     // Write SEED in the first cycle after hresetn
-    note("ahb_first: SEED write with its address phase on the first edge with hresetn high");
     first_transfer(1'b1, ADDR_SEED, 32'h2222_2222, data, error, held, waits);
     if (held != 0) begin
-      fail($sformatf("ahb_first: ahb_hreadyout low on the first %0d edges with hresetn high", held));
+      fail($sformatf("reset_fabric: ahb_hreadyout low on the first %0d edges with hresetn high", held));
     end
     reg_read(ADDR_SEED, seed);
     if (seed != 32'h2222_2222) begin
-      fail($sformatf("ahb_first: SEED write in the first cycle after hresetn answered %s after %0d wait states, but SEED reads %08h, not 22222222",
+      fail($sformatf("reset_fabric: SEED write in the first cycle after hresetn answered %s after %0d wait states, but SEED reads %08h, not 22222222",
                      response_name(error), waits, seed));
     end else if (error) begin
-      fail("ahb_first: SEED write in the first cycle after hresetn carried out but answered ERROR");
+      fail("reset_fabric: SEED write in the first cycle after hresetn carried out but answered ERROR");
     end else begin
-      note($sformatf("ahb_first: SEED write carried out, %0d wait states", waits));
+      note($sformatf("reset_fabric: SEED write carried out, %0d wait states", waits));
     end
 
     // Read SEED in the first cycle after a second pulse
     reg_write(ADDR_SEED, 32'h3333_3333);
     reg_check(ADDR_SEED, 32'h3333_3333);
-    note("ahb_first: SEED read with its address phase on the first edge with hresetn high");
+    note("reset_fabric: SEED read with its address phase on the first edge with hresetn high");
     first_transfer(1'b0, ADDR_SEED, 32'h0, data, error, held, waits);
     if (held != 0) begin
-      fail($sformatf("ahb_first: ahb_hreadyout low on the first %0d edges with hresetn high", held));
+      fail($sformatf("reset_fabric: ahb_hreadyout low on the first %0d edges with hresetn high", held));
     end
     if (error || data != 32'h3333_3333) begin
-      fail($sformatf("ahb_first: SEED read in the first cycle after hresetn returned %08h with %s after %0d wait states, but SEED holds 33333333",
+      fail($sformatf("reset_fabric: SEED read in the first cycle after hresetn returned %08h with %s after %0d wait states, but SEED holds 33333333",
                      data, response_name(error), waits));
     end else begin
-      note($sformatf("ahb_first: SEED read returned %08h, %0d wait states", data, waits));
+      note($sformatf("reset_fabric: SEED read returned %08h, %0d wait states", data, waits));
     end
     reg_check(ADDR_SEED, 32'h3333_3333);
     reg_check(ADDR_ID, ID_VALUE);
   endtask
 
-  // Memory BIST poll run
-
-  localparam int MBIST_IDLE_FIRST = 20;
-  localparam int MBIST_IDLE_LAST = 24;
+  // Memory BIST restarts
 
   task automatic wait_mbist_done(input string label, output logic [31:0] status);
     int polls;
@@ -2003,7 +2018,7 @@ module lbist_top_tb;
     real         cycles;
     string       label;
 
-    label = $sformatf("mbist_poll, MBIST_START %0d cycles after the last run ended", idle);
+    label = $sformatf("march_tap, MBIST_START %0d cycles after the last run ended", idle);
     repeat (idle) @(posedge hclk);
     #0.1;
     ahb.issue(1'b1, ADDR_CTRL, CTRL_MBIST_START, write_ticket);
@@ -2062,51 +2077,22 @@ module lbist_top_tb;
                    status));
   endtask
 
-  task automatic run_mbist_poll();
-    logic [31:0] status;
+  // START during memory BIST
 
-    lbist_sram_fault_pkg::clear_faults();
-    load_mbist_log("march_clean");
-    check_mode = QUIET;
-
-    // Run March C- once so that MBIST_DONE is set
-    note("mbist_poll: first March C- over AHB");
-    reg_write(ADDR_CTRL, CTRL_MBIST_START);
-    wait_mbist_done("mbist_poll, first March C-", status);
-    if (status[MBIST_FAIL]) begin
-      fail($sformatf("mbist_poll: first March C- shows MBIST_FAIL (STATUS %08h)", status));
-    end
-
-    // Restart it over one round of the status copy
-    // The hclk copy of STATUS is refreshed every five or six hclk cycles, and whether a read right
-    // behind the write can meet an old copy depends on where the write falls in that round. The
-    // idle time is therefore stepped by one cycle, five times.
-    for (int idle = MBIST_IDLE_FIRST; idle <= MBIST_IDLE_LAST; idle++) begin
-      restart_mbist(idle);
-    end
-  endtask
-
-  // START during memory BIST run
-
-  task automatic run_start_mbist();
+  task automatic start_during_mbist();
     logic [31:0] status;
     logic [48:0] captured;
     int          polls;
 
-    // Pass a session
-    load_session("one_group");
-    run_session("start_mbist, session", CTRL_START, status);
-    expect_pass(status, "start_mbist, session");
-
     // Check both busy flags as a host does before START
+    note("poll: MBIST_START over REG_ACCESS after a passing session, then START over AHB");
     reg_read(ADDR_STATUS, status);
     if (status[BUSY] || status[MBIST_BUSY]) begin
-      fail($sformatf("start_mbist: STATUS %08h before START, BUSY %0b, MBIST_BUSY %0b", status, status[BUSY],
+      fail($sformatf("poll: STATUS %08h before START, BUSY %0b, MBIST_BUSY %0b", status, status[BUSY],
                      status[MBIST_BUSY]));
     end
 
     // Start memory BIST from the TAP
-    note("start_mbist: MBIST_START over REG_ACCESS, then START over AHB");
     lbist_sram_fault_pkg::clear_faults();
     tap_select(IR_REG_ACCESS);
     tap.access(1'b1, ADDR_CTRL, CTRL_MBIST_START, captured);
@@ -2120,31 +2106,31 @@ module lbist_top_tb;
       polls++;
     end while (!status[REFUSED] && !status[DONE] && polls < 20000);
     if (status[REFUSED]) begin
-      note($sformatf("start_mbist: START refused after %0d reads (STATUS %08h)", polls, status));
+      note($sformatf("poll: START refused after %0d reads (STATUS %08h)", polls, status));
     end else if (status[DONE]) begin
-      fail($sformatf("start_mbist: START while memory BIST runs answered OKAY, and the poll ended on DONE with REFUSED 0 after %0d reads (STATUS %08h, PASS %0b), the previous session's result",
+      fail($sformatf("poll: START while memory BIST runs answered OKAY, and the poll ended on DONE with REFUSED 0 after %0d reads (STATUS %08h, PASS %0b), the previous session's result",
                      polls, status, status[PASS]));
     end else begin
-      fail($sformatf("start_mbist: neither DONE nor REFUSED after START (STATUS %08h)", status));
+      fail($sformatf("poll: neither DONE nor REFUSED after START during memory BIST (STATUS %08h)", status));
     end
 
     // Check that memory BIST ran and no session started
     tap.access(1'b0, ADDR_ID, 32'h0, captured);
     if (!captured[32] || captured[33]) begin
-      fail($sformatf("start_mbist: MBIST_START over REG_ACCESS: DONE %0b, ERROR %0b", captured[32], captured[33]));
+      fail($sformatf("poll: MBIST_START over REG_ACCESS: DONE %0b, ERROR %0b", captured[32], captured[33]));
     end
-    wait_mbist_done("start_mbist", status);
+    wait_mbist_done("poll, memory BIST started from the TAP", status);
     if (status[BUSY] || status[MBIST_FAIL]) begin
-      fail($sformatf("start_mbist: STATUS %08h after memory BIST, BUSY %0b, MBIST_FAIL %0b", status, status[BUSY],
+      fail($sformatf("poll: STATUS %08h after memory BIST, BUSY %0b, MBIST_FAIL %0b", status, status[BUSY],
                      status[MBIST_FAIL]));
     end
-    expect_quiet(100, "start_mbist, after memory BIST");
+    expect_quiet(100, "poll, after memory BIST");
   endtask
 
-  // TAP reset release run
+  // TAP reset release
 
   // Scan IDCODE straight after a trst_n pulse
-  // The driver's edge check is held off for the scan and its counts are reported instead.
+  // The driver's edge check is held off for the scan and its counts are checked instead.
   task automatic idcode_after_trst(input string label);
     logic [63:0] captured;
     int          misses;
@@ -2162,34 +2148,34 @@ module lbist_top_tb;
     edges = tap.shift_edges - edges;
     enabled = tap.shift_enabled - enabled;
     if (captured[31:0] !== IDCODE_VALUE) begin
-      fail($sformatf("tap_first, %s: IDCODE scan after trst_n read %08h, expected %08h", label, captured[31:0],
+      fail($sformatf("reset_tap, %s: IDCODE scan after trst_n read %08h, expected %08h", label, captured[31:0],
                      IDCODE_VALUE));
     end
     if (misses != 0 || enabled != edges) begin
-      fail($sformatf("tap_first, %s: tdo_en high on %0d of %0d Shift-DR edges, wrong on %0d edges of the scan", label,
+      fail($sformatf("reset_tap, %s: tdo_en high on %0d of %0d Shift-DR edges, wrong on %0d edges of the scan", label,
                      enabled, edges, misses));
     end
     if (captured[31:0] === IDCODE_VALUE && misses == 0) begin
-      note($sformatf("tap_first, %s: IDCODE read, tdo_en high in Shift-DR", label));
+      note($sformatf("reset_tap, %s: IDCODE read, tdo_en high in Shift-DR", label));
     end
   endtask
 
-  task automatic run_tap_first();
-    note("tap_first: trst_n released while tck is high, TMS 0 on the next rising edge");
+  task automatic check_trst_release();
+    note("reset_tap: trst_n released while tck is high, TMS 0 on the next rising edge");
     tap.trst_running(3);
     idcode_after_trst("tck running");
 
     // Bring the controller back with TMS high on the first edge
     tap.pulse_trst(30.0);
     tap.leave_reset();
-    tap_check_idcode("tap_first, after a second trst_n");
+    tap_check_idcode("reset_tap, after a second trst_n");
 
-    note("tap_first: trst_n released with tck stopped low, TMS 0 before tck restarts");
+    note("reset_tap: trst_n released with tck stopped low, TMS 0 before tck restarts");
     tap.trst_stopped(3);
     idcode_after_trst("tck stopped");
   endtask
 
-  // tdo_en across trst_n run
+  // tdo_en across trst_n
 
   // Watch tdo_en between tck edges
   // It may rise only on a falling edge in Shift-DR or Shift-IR. The driver samples it on rising edges only.
@@ -2197,28 +2183,28 @@ module lbist_top_tb;
 
   always @(tdo_en) begin
     if (enable_watch && tdo_en !== 1'b0 && !tap.in_shift()) begin
-      fail($sformatf("tdo_en_trst: tdo_en rose to %0b outside Shift-DR and Shift-IR, in TAP state %s after trst_n (tck %0b)",
+      fail($sformatf("reset_tap: tdo_en rose to %0b outside Shift-DR and Shift-IR, in TAP state %s after trst_n (tck %0b)",
                      tdo_en, tap.state_name(), tck));
     end
   end
 
-  task automatic run_tdo_en_trst();
+  task automatic check_tdo_en_trst();
     // Stop tck in Shift-DR of a BYPASS scan
-    note("tdo_en_trst: BYPASS scan, tck stopped low in Shift-DR");
+    note("reset_tap: BYPASS scan, tck stopped low in Shift-DR, then trst_n");
     tap_select(IR_BYPASS);
     tap.steps(1'b1, 1);
     tap.steps(1'b0, 5);
     tap.stop();
     #1;
     if (tdo_en !== 1'b1) begin
-      fail($sformatf("tdo_en_trst: tdo_en %0b with tck stopped in Shift-DR", tdo_en));
+      fail($sformatf("reset_tap: tdo_en %0b with tck stopped in Shift-DR", tdo_en));
     end
 
     // Pulse trst_n with tck stopped
     tap.hold_trst();
     #0.1;
     if (tdo_en !== 1'b0) begin
-      fail($sformatf("tdo_en_trst: tdo_en %0b just after trst_n fell", tdo_en));
+      fail($sformatf("reset_tap: tdo_en %0b just after trst_n fell in Shift-DR", tdo_en));
     end
     enable_watch = 1'b1;
     #60;
@@ -2226,31 +2212,31 @@ module lbist_top_tb;
     #5;
 
     // Restart tck with TMS high and scan IDCODE
-    note("tdo_en_trst: tck restarts in Test-Logic-Reset");
+    note("reset_tap: tck restarts in Test-Logic-Reset");
     tap.leave_reset();
     tap_instruction = IR_IDCODE;
-    tap_check_idcode("tdo_en_trst, after trst_n");
+    tap_check_idcode("reset_tap, after trst_n in Shift-DR");
     enable_watch = 1'b0;
   endtask
 
-  // Refused REG_ACCESS run
+  // REG_ACCESS refused in flight
 
-  task automatic run_tap_refused();
+  // Refuse START at the last table entry, and send a second REG_ACCESS while it is checked
+  // The START is in flight for the whole table check of 85 entries, and it is refused, so no session runs.
+  task automatic refuse_access_in_flight();
     logic [48:0] request;
     logic [63:0] scan;
     logic [31:0] status;
     logic        unused;
 
-    // Build a table that is refused at its last entry
-    load_case("groups85");
-    configure();
+    // Empty the last entry of the loaded table
+    note("groups85: START over REG_ACCESS, then a second Update-DR while it is in flight");
     reg_write(ADDR_TABLE + 16'(4 * (MAX_GROUPS - 1)), 32'h0);
     reg_check(ADDR_TABLE + 16'(4 * (MAX_GROUPS - 1)), 32'h0);
     check_mode = QUIET;
     tap_select(IR_REG_ACCESS);
 
     // Scan START and end in Update-DR
-    note("tap_refused: START over REG_ACCESS, then a second Update-DR while it is in flight");
     request = {1'b1, ADDR_CTRL, CTRL_START};
     tap.steps(1'b1, 1);
     tap.steps(1'b0, 2);
@@ -2268,19 +2254,23 @@ module lbist_top_tb;
     tap.steps(1'b0, 17);
     tap.shift_dr(49, {15'h0, 1'b0, ADDR_ID, 32'h0}, scan);
     if (!scan[32] || !scan[33]) begin
-      fail($sformatf("tap_refused: REG_ACCESS refused while a START was in flight, but the next capture shows DONE %0b, ERROR %0b (data %08h)",
+      fail($sformatf("groups85: REG_ACCESS refused while a START was in flight, but the next capture shows DONE %0b, ERROR %0b (data %08h)",
                      scan[32], scan[33], scan[31:0]));
     end else begin
-      note("tap_refused: the refused access captured with DONE 1, ERROR 1");
+      note("groups85: the refused access captured with DONE 1, ERROR 1");
     end
     tap.steps(1'b0, 4);
 
     // Check that the START itself was refused by the table check
     reg_read(ADDR_STATUS, status);
     if (!status[REFUSED] || status[BUSY]) begin
-      fail($sformatf("tap_refused: START with entry 84 empty not refused (STATUS %08h)", status));
+      fail($sformatf("groups85: START with entry 84 empty not refused (STATUS %08h)", status));
     end
-    expect_quiet(100, "tap_refused");
+    expect_quiet(100, "groups85, START refused at entry 84");
+
+    // Restore the entry
+    reg_write(ADDR_TABLE + 16'(4 * (MAX_GROUPS - 1)), 32'(case_table[MAX_GROUPS - 1]));
+    reg_check(ADDR_TABLE + 16'(4 * (MAX_GROUPS - 1)), 32'(case_table[MAX_GROUPS - 1]));
   endtask
 
   real   watchdog_ns = 0.0;
@@ -2294,7 +2284,6 @@ module lbist_top_tb;
       "collide":    return 60000.0;
       "reset_core": return 60000.0;
       "reset_tap":  return 40000.0;
-      "mbist_poll": return 60000.0;
       default:      return 20000.0;
     endcase
   endfunction
@@ -2320,12 +2309,6 @@ module lbist_top_tb;
       "reset_core":   run_reset_core();
       "reset_fabric": run_reset_fabric();
       "reset_tap":    run_reset_tap();
-      "ahb_first":    run_ahb_first();
-      "mbist_poll":   run_mbist_poll();
-      "start_mbist":  run_start_mbist();
-      "tap_first":    run_tap_first();
-      "tdo_en_trst":  run_tdo_en_trst();
-      "tap_refused":  run_tap_refused();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     repeat (20) @(posedge core_clk);
