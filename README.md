@@ -84,6 +84,22 @@ a pipeline stage for the scheduler's golden beat, a word-address AHB-Lite
 crossing and a narrower START check. Run top-route-7 is the first to take
 them through sign-off.
 
+Commits d456f5d and aac7162 then mended six defects at the top's ports,
+each shown by a phase of a top bench run that fails on the RTL before them
+and passes after: the AHB-Lite slave took no transfer whose address phase
+the first `hclk` edge with `hresetn` high sampled, but answered it OKAY
+(`reset_fabric`); a `STATUS` read right after `MBIST_START` showed the
+previous run's result (`march_tap`); a `START` while memory BIST alone ran
+was answered OKAY without `REFUSED`, so a poll ended on the previous
+session's pass (`poll`); the TAP lost TMS on the first `tck` edge after
+`trst_n` and `tdo_en` was high for half a cycle after `trst_n` with `tck`
+stopped (`reset_tap`); and a refused `REG_ACCESS` lost its `ERROR` when the
+access in flight completed (`groups85`). Every layout and sign-off figure
+above and in the table below is from the RTL before those commits (runs up
+to top-eco-6). Run top-route-9 (`runs/top_route_9.rst`) lays out the mended
+RTL from synthesis with `make signoff`, on the tile views of the rebuilt
+tile; the tile does not change.
+
 ## Targets and measured results
 
 | target | specification | measured | run, commit |
@@ -106,8 +122,8 @@ them through sign-off.
 | static IR drop at the top | at most 2.0% at the workload's power | 1.87% (13.1 mV) | top-route-4, a5575c6 |
 | throughput | at most 1 idle cycle at a switch, none elsewhere | 0 and 0 (tile and top benches) | bench runs, 6dec01d |
 | phase command | at most 7 cycles, equal in all tiles | 6 (tile part measured as 4); equal, checked every cycle in the top bench | bench runs, 6dec01d |
-| coverage | 90% of lines and branches | tile 100% and 100%; top 98.3% and 95.3% (98.34% and 95.39% after the RTL changes of runs/top_setup_rtl.rst) | top-route-4 sign-off |
-| mutants | 26 of 30 and 14 of 20 | tile 30 of 30 and 19 of 20; **top 25 of 30** and 19 of 20 | runs/mutants.rst |
+| coverage | 90% of lines and branches | tile 100% and 100%; top 98.04% and 95.20% on the mended RTL | tile: top-route-4 sign-off; top: `--only coverage` on aac7162 |
+| mutants | 26 of 30 and 14 of 20 | tile 30 of 30 and 19 of 20; **top 25 of 30** and 19 of 20 (the same on the mended RTL, 641 s at `-j 4`) | runs/mutants.rst; top remeasured on aac7162 |
 | no unknown control output after reset | none | none in 7,029 samples (Icarus, RTL) | `make xcheck` |
 
 The run records are in `runs/` (`runs/index.rst` has the table of runs).
@@ -183,7 +199,7 @@ Closed:
   and without stuck-at faults, `short_group`, `one_group` and `unknown`,
   whose second session flips one observation bit and must fail in tile 3
   alone; all pass on the final netlists of top-eco-6 and the rebuilt tile, zero delay, Verilator), and the four-state reset run
-  (`make xcheck`, passes on the RTL, which this session did not change).
+  (`make xcheck`, passes on the RTL of aac7162).
 
 Open (each stands in `signoff/pending`):
 - The top is not signed off. `signoff run signoff/lbist_top.toml` (run
@@ -216,13 +232,22 @@ Open (each stands in `signoff/pending`):
   made-up tables (it fails on a 9 ps difference and on a pin that only one
   side times), but it has not run on a routed top, nor has its fault
   target: both need the top's sign-off folder.
-- Weaknesses found in the RTL while the interface was written, not fixed:
-  a START written while memory BIST alone runs is answered OKAY without
-  REFUSED, so a poll can show the previous session's result; a refused
-  REG_ACCESS loses its ERROR when the earlier access completes; the TAP's
-  STATUS copy lags the core by about 7 `tck` cycles (worked out, not
-  simulated); three TAP registers (the falling-edge `tdo` and `tdo_en`
-  registers and the `trst_n` flag) are on no scan chain.
+- Weaknesses of the RTL, stated in *Interface* and not changed: an
+  `MBIST_START` written while a session runs without memory BIST is ignored,
+  and a poll then ends on the last memory BIST result (check `BUSY` and
+  `MBIST_BUSY` first); an `MBIST_START` written less than two snapshots
+  after a session was started from the TAP gets the `hclk` override as if
+  it had been taken; the TAP's STATUS copy has no
+  override for `START` or `MBIST_START` and lags the core by about 7 `tck`
+  cycles (worked out, not simulated); three TAP registers (the falling-edge
+  `tdo` register, and the `trst_n` flag and `tdo_en` register, which
+  `trst_n` reaches asynchronously) are on no scan chain.
+- The `march_tap` run's check of a `STATUS` read pipelined behind an
+  `MBIST_START` restarts memory BIST 11 idle cycles after the last run, a
+  point where the RTL before d456f5d returned the stale result (it did so
+  at 3, 6 to 7, 10 to 12, 15 to 17, 20 to 21, 25, 28 to 29 and 32 to 34
+  idle cycles). A change of the crossing's latency can move that window
+  without the run noticing.
 - The Icarus run needs a rewritten copy of the SRAM fault package, whose
   array initializers Icarus 13 does not parse.
 - The tile is about the planned size only with its hold cells; no logic was
@@ -245,8 +270,10 @@ a top route running beside it, and again on a clean clone of f86c08e in
 about 28 minutes beside a top sign-off run, on a clean clone of a2d0a4a in
 31 minutes beside a top sign-off run and an ECO route, on a clean clone of 59b8956 in
 23 minutes, on a clean clone of da96e8e in 29 minutes beside an ECO route
-and the release run, and on a clean clone of 7bec064 in 47 minutes at the
-lowest priority beside the release run's tile build). It regenerates the model's vectors and compares them
+and the release run, on a clean clone of 7bec064 in 47 minutes at the
+lowest priority beside the release run's tile build, and on a clean clone of
+499b174, the mended top RTL with its bench, in 27 minutes at the lowest
+priority beside the top build of run top-route-9). It regenerates the model's vectors and compares them
 with the committed ones, runs `signoff run --only lock,design,bench`,
 `--only coverage` and `--only mutants` at both levels, the tile flow through
 detailed placement (which fails on an unconstrained endpoint, a constraint
