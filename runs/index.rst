@@ -279,3 +279,14 @@ Runs
      - 0 router markers
      - 4,198.5
      - top_eco_6.rst
+   * - top-route-9
+     - top
+     - aac7162
+     - ECO stage done (0 router markers), stopped in the final stage
+     - +16.4 (ECO extraction, SS, lbist)
+     - 0
+     - +2.8 (FF, ECO extraction, lbist)
+     - 0 (route check)
+     - 0 router markers (detailed route, both ECO rounds)
+     - not measured
+     - top_route_9.rst

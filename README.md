@@ -40,10 +40,9 @@ open: the cluster ports' buffers (a `tool:` row) and the top's mutation
 bar, one short, as listed below and in `signoff/pending`.
 
 Release 1.0 is not made yet. Its `make signoff` from a clean checkout, with
-the build link on an empty folder, needs about seven hours on 15 cores. The
-run on commit c52a3bf was stopped in the top's ECO stage and its folder was
-lost; the run on commit 0093e46 rebuilt and signed off the tile again and
-was stopped in the top's detailed route (below, *Release run*).
+the build link on an empty folder, needs about seven hours on 15 cores, and
+the run on the mended RTL (below, *Release run*) has not reached the top's
+sign-off.
 
 Run top-route-7 had routed with no markers but missed hold by 39.3 ps at FF
 at the end columns' cluster inputs: once extracted, the top's registers came
@@ -101,6 +100,9 @@ RTL from synthesis with `make signoff`, on the tile views of the rebuilt
 tile; the tile does not change.
 
 ## Targets and measured results
+
+The top's rows are from run top-eco-6, on the RTL before d456f5d. Run
+top-route-9 on the mended RTL is in *Release run* below.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -224,9 +226,10 @@ Open (each stands in `signoff/pending`):
   views and flat timing within about 6 ps on hold into the tiles (issue
   item) was not measured on run top-eco-6; the spread found at an end
   column's cluster input was 6.7 ps at FF in run top-eco-4.
-- Release 1.0 is not made: its `make signoff` from a clean checkout of
-  0093e46 reached the top's detailed route and has not finished (*Release
-  run* below).
+- The mended RTL (d456f5d, aac7162) has no sign-off at the top yet: run
+  top-route-9 has not reached the top's `signoff run`, the netlist
+  simulations on its netlists, the hand-off views or the own checks
+  (*Release run* below). Release 1.0 is not made.
 - `make tile-input-hold` (hold at every tile input through the views
   against flat, limit 6 ps) is written and its comparison was tried on
   made-up tables (it fails on a 9 ps difference and on a pin that only one
@@ -317,27 +320,30 @@ sign-off folder, run side by side after it. The hand-off views are a step
 of their own: before, the view check read a `build/handoff` that no step of
 the run had made, so a run from an empty folder could not have passed it.
 
-The run on a clean clone of c52a3bf, started at 03:44 UTC on 25 December,
-rebuilt and signed off the tile and reached the ECO stage's second round,
-with results equal to run top-eco-6's up to there. It was stopped when that
-work landed, and its build folder was lost with the machine, so nothing of
-it stands.
+Earlier runs of it (on c52a3bf and on 0093e46, the flow of run top-eco-6)
+were stopped in the top's ECO stage and detailed route, and their folders
+were lost with their machines, so nothing of them stands.
 
-The run on a clean clone of 0093e46 (the flow of run top-eco-6; later
-commits change only documents and scripts outside `make signoff`) started
-at 08:09 UTC on an empty folder:
+The run of this session (run top-route-9, `runs/top_route_9.rst`) is the
+first on the mended RTL. The tile was rebuilt from an empty folder by
+`make tile-views` first, and `make signoff` on commit aac7162 then started
+at 23:19 UTC on 25 December:
 
 | step | result | time |
 |---|---|---|
-| `tile-views` | passed; the tile's final report equals run tile-route-2's line for line (setup +71.6 ps SS, +165.2 ps FF; hold +40.2 ps SS, +12.1 ps FF; 24,578 instances; 0 router markers) | 5,237 s (a CI trial ran beside it for its first 42 minutes) |
-| `signoff-tile` | SIGNOFF PASS lbist_tile, 27 checks | 840 s, beside the top's build |
-| `top-final` | the top's route check equals run top-route-8's (overflow 0; setup +23.2 ps, hold +12.0 ps at SS; setup +165.2 ps, hold +4.6 ps at FF); detailed route had 10,146 violations after its first pass and 1,505 after its second, and the run was stopped in the third pass at 13:36 UTC, when this work landed, so the ECO stage and the GDS did not run | stopped |
+| `tile-views` (before the run) | passed; the tile's final report equals run tile-route-2's line for line (setup +71.6 ps SS, +165.2 ps FF; hold +40.2 ps SS, +12.1 ps FF; 24,578 instances; 0 router markers) | 50 minutes |
+| `signoff-tile` | SIGNOFF PASS lbist_tile, 28 checks | 552 s, beside the top's build |
+| `top-final` | synthesis to the route check in 71 minutes (overflow 0; setup +14.4 ps, hold +13.7 ps at SS; setup +135.0 ps, hold +10.0 ps at FF); detailed route to 0 violations in 63 minutes; the ECO stage in two rounds, each routed to 0 markers, ending on its own extraction at setup +16.4 ps, hold +21.5 ps (SS) and setup +185.1 ps, hold +2.8 ps (FF), lbist mode; stopped in the final stage (fill and GDS) at 03:35 UTC, when this work landed | about 4 hours to the end of the ECO stage |
 
-The top's sign-off and the own checks did not run, so no release figure
-exists yet. The next step resumes the same command in the same folder on
-the same commit, whose stages rerun only where their inputs' content
-changed (about five hours from the top's detailed route). Only after it has run to
-its end can release 1.0 be marked and `signoff run --release` be recorded.
+The top's sign-off, the hand-off views and the own checks have not run on
+the mended RTL, so no release figure exists yet. From an empty folder the
+whole command takes about seven hours here (tile 50 minutes, the top about
+four hours to its GDS with the ECO stage, its sign-off about two hours,
+then the own checks), more than a session allows before its work must
+land. The next step resumes `make signoff` in the same folder on the same
+commit, whose stages rerun only where their inputs' content changed. Only
+after it has run to its end can release 1.0 be marked and `signoff run
+--release` be recorded.
 
 ## Make targets
 
