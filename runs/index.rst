@@ -282,11 +282,11 @@ Runs
    * - top-route-9
      - top
      - aac7162
-     - ECO stage done (0 router markers), stopped in the final stage
+     - routed, ECO, GDS (no sign-off)
      - +16.4 (ECO extraction, SS, lbist)
      - 0
      - +2.8 (FF, ECO extraction, lbist)
      - 0 (route check)
      - 0 router markers (detailed route, both ECO rounds)
-     - not measured
+     - 4,278.4
      - top_route_9.rst

@@ -113,11 +113,21 @@ with FF hold 2.2 ps under the +5 ps aim at the end columns' cluster
 inputs. These are the stage's own figures, one extraction and lbist mode
 only, and not sign-off's.
 
+Final stage
+-----------
+
+The final stage (fill, GDS and the flow's final report) finished at 03:31
+UTC on 26 December. Picture: ``runs/images/top_route_9.png``::
+
+    top final:  slow setup    16.4 ps, tns       0.0 ps, hold    21.5 ps, mean insertion  746.4 ps
+    top final:  fast setup   185.1 ps, tns       0.0 ps, hold     2.8 ps, mean insertion  401.0 ps
+    top final:  instances 27844, taps 6996, fill and decap 53762, cell area 4278.4 um2
+    top final: detailed route markers 0
+
 Not run
 -------
 
-The run was stopped at 03:35 UTC on 26 December, in the final stage (fill,
-GDS and the final report) after the ECO, when this work landed. The top's
-``signoff run``, the hand-off views, the netlist simulations, flat timing,
-the view check, ``make tile-input-hold`` and the layout checks have not run
-on this layout, and no layout picture of it exists yet.
+``make signoff`` was stopped as it started the top's sign-off, when this
+work landed. The top's ``signoff run``, the hand-off views, the netlist
+simulations, flat timing, the view check, ``make tile-input-hold`` and the
+layout checks have not run on this layout.

@@ -333,8 +333,9 @@ at 23:19 UTC on 25 December:
 |---|---|---|
 | `tile-views` (before the run) | passed; the tile's final report equals run tile-route-2's line for line (setup +71.6 ps SS, +165.2 ps FF; hold +40.2 ps SS, +12.1 ps FF; 24,578 instances; 0 router markers) | 50 minutes |
 | `signoff-tile` | SIGNOFF PASS lbist_tile, 28 checks | 552 s, beside the top's build |
-| `top-final` | synthesis to the route check in 71 minutes (overflow 0; setup +14.4 ps, hold +13.7 ps at SS; setup +135.0 ps, hold +10.0 ps at FF); detailed route to 0 violations in 63 minutes; the ECO stage in two rounds, each routed to 0 markers, ending on its own extraction at setup +16.4 ps, hold +21.5 ps (SS) and setup +185.1 ps, hold +2.8 ps (FF), lbist mode; stopped in the final stage (fill and GDS) at 03:35 UTC, when this work landed | about 4 hours to the end of the ECO stage |
+| `top-final` | synthesis to the route check in 71 minutes (overflow 0; setup +14.4 ps, hold +13.7 ps at SS; setup +135.0 ps, hold +10.0 ps at FF); detailed route to 0 violations in 63 minutes; the ECO stage in two rounds, each routed to 0 markers, ending on its own extraction at setup +16.4 ps, hold +21.5 ps (SS) and setup +185.1 ps, hold +2.8 ps (FF), lbist mode; the final stage wrote the GDS with 0 router markers, 27,844 instances and 4,278.4 um2 of cells, and its report reads the same slack | 4 h 11 min (to 03:31 UTC) |
 
+The run was stopped as the top's sign-off started, when this work landed.
 The top's sign-off, the hand-off views and the own checks have not run on
 the mended RTL, so no release figure exists yet. From an empty folder the
 whole command takes about seven hours here (tile 50 minutes, the top about
