@@ -235,8 +235,8 @@ proc eco_columns_choose {dir modes hold_aim setup_aim view_margin repair_credit}
     }
   }
   foreach corner {slow fast} {
-    set line [format "  stage delay %-4s: root delay cell %.1f; columns, first and tail cell" $corner \
-      [dict get $::root_delay $corner]]
+    set line [format "  stage delay %-4s: root delay cell %.1f, added root cell %.1f; columns, first and tail cell" \
+      $corner [dict get $::root_delay $corner] [dict get $::tail_mean [list R $corner]]]
     foreach column $::columns {
       if {![dict exists $::present $column]} continue
       append line ", $column"
@@ -290,8 +290,12 @@ proc eco_columns_choose {dir modes hold_aim setup_aim view_margin repair_credit}
     return [expr {$value + [dict get $repair_credit $corner]}]
   }
   # How much earlier a column's tiles clock with an option, and the column's worst margin
+  # An added root cell goes after the last one, which then drives only the new cell's input, so it
+  # adds about a tail cell's delay and not the root cells' mean. In run top-route-9 two added cells
+  # moved column 0, whose own cells stayed, by 73.3 ps at SS and 35.5 ps at FF, against 97.4 and
+  # 46.4 predicted from the mean and 69.2 and 35.7 from the RVT tail cells.
   proc option_earlier {column option root_added corner} {
-    set earlier [expr {$root_added * [dict get $::root_delay $corner]}]
+    set earlier [expr {$root_added * [dict get $::tail_mean [list R $corner]]}]
     if {[dict exists $::present $column]} {
       lassign [dict get $::present $column] count flavour
       lassign $option k other
