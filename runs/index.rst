@@ -282,10 +282,10 @@ Runs
    * - top-route-9
      - top
      - aac7162
-     - routed, ECO, GDS (no sign-off)
-     - +16.4 (ECO extraction, SS, lbist)
+     - routed, ECO, GDS, full sign-off (SIGNOFF FAIL on the record's exception count; open on the two pending rows), own checks, flat timing
+     - +16.4 (sign-off, SS)
      - 0
-     - +2.8 (FF, ECO extraction, lbist)
+     - +1.7 (FF, shift and capture), +4.8 (FF, lbist), sign-off; flat -5.2 (FF, shift and capture, column 0)
      - 0 (route check)
      - 0 router markers (detailed route, both ECO rounds)
      - 4,278.4

@@ -124,10 +124,100 @@ UTC on 26 December. Picture: ``runs/images/top_route_9.png``::
     top final:  instances 27844, taps 6996, fill and decap 53762, cell area 4278.4 um2
     top final: detailed route markers 0
 
-Not run
--------
+Sign-off
+--------
 
-``make signoff`` was stopped as it started the top's sign-off, when this
-work landed. The top's ``signoff run``, the hand-off views, the netlist
-simulations, flat timing, the view check, ``make tile-input-hold`` and the
-layout checks have not run on this layout.
+``make signoff`` was started again on the same folder and commit at 04:04
+UTC on 26 December. Every stage up to the GDS was kept, the tile's
+sign-off ran again (SIGNOFF PASS, 28 checks, 555 s), and ``signoff run
+signoff/lbist_top.toml -j 8`` took 9,581 s::
+
+    PASS  slack        105 of 105 items passed, 717 s
+    OPEN  electrical   30 of 31 items passed, 716 s
+    OPEN  mutants      1 of 2 items passed, 2704 s
+    PASS  clocks       34 of 34 items passed, 9528 s
+    FAIL  record       18 of 19 items passed, 0 s
+            fail excepted_endpoints: 1812, recorded as 1790 (within 0.02)
+    SIGNOFF FAIL lbist_top (not signed off): 27 passed; failed: record; open: mutants, electrical
+
+Setup and hold are met in every mode at SS, TT and FF (ps):
+
+=========================  ======  ======  ======
+sign-off slack             SS      TT      FF
+=========================  ======  ======  ======
+setup, lbist/mbist/tap     +16.4   +128.6  +185.1
+hold, lbist/mbist/tap      +21.5   +16.1   +4.8
+setup, shift and capture   +172.3  +268.5  +321.2
+hold, shift and capture    +9.8    +15.9   +1.7
+=========================  ======  ======  ======
+
+The worst hold, +1.7 ps at FF in shift and capture, is at the end column's
+cluster input ``u_tile4/obs_in[774]``, below the +5 ps aim (run top-eco-6:
++5.2 ps). The record's one failure is the count of endpoints under
+exceptions, 1,812 on the mended RTL against 1,790 recorded on run
+top-eco-6, which the command compares exactly. A run of ``--only
+exceptions --record`` to renew it was stopped after 70 minutes in the
+timing audits, since the ECO of run top-eco-7 will move the recorded
+figures again; the record is to be renewed by the full run on the final
+layout. Everything else that the command records lies within its bars of
+run top-eco-6's figures. The port-buffer item was tried again with
+signoff 1.6d and still takes no tile pin as a buffer, so its ``tool:`` row
+stands. The mutation check gave the same five survivors.
+
+Beside and after it:
+
+==========================  ======================================================  ======
+step                        result                                                  time
+==========================  ======================================================  ======
+``handoff``                 passed, scan definitions of both levels                 1,042 s
+``scan-sim-tile``           16 of 16 chains                                         47 s
+``scan-sim-top``            16 of 16 chains                                         336 s
+``scan-defs``               passed at both levels                                   8 s
+``handoff-sim``             march_tap, short_group, one_group, unknown pass         502 s
+``xcheck``                  7,029 samples, no control output unknown                9 s
+``layout-checks``           passed; SLVT share 13.3% of 27,844 cells at the top;    \-
+                            13,320 of 13,320 cluster ports on one tile pin each
+``view-check``              both levels at SS, TT and FF within 2 ps                266 s
+``flat-timing``             **failed** hold at FF in every mode (below)             \-
+==========================  ======================================================  ======
+
+Flat timing and the end column
+------------------------------
+
+Flat timing (``make flat-timing``, both netlists and their parasitics in
+one session) met setup everywhere and hold at SS (+8.9 ps), and missed hold
+at FF at the end column's cluster inputs::
+
+    lbist    FF   185.1   0.0   -2.1   ...  FAIL  ...; cluster4_obs_in[774] -> u_tile4/u_compactor/obs[774]$_DFF_P_/D
+    shift    FF   321.3   0.0   -5.2   ...  FAIL  ...; cluster4_obs_in[774] -> u_tile4/u_compactor/obs[774]$_DFF_P_/D
+
+In shift and capture 100 inputs of ``u_tile0`` and ``u_tile4`` are under 0
+(-123.8 ps in total), all ``obs_in`` bits. ``make tile-input-hold`` ran
+on a routed top for the first time and failed too: the top timed on the
+tiles' views reads these inputs 6.7 to 7.0 ps better than flat timing at
+FF (+1.8 against -5.2 ps at ``u_tile4/obs_in[774]`` in shift), just over
+its 6 ps bound, and differs by up to 62 ps on scan inputs that have over
+500 ps of hold slack. So sign-off's +1.7 ps is about 7 ps optimistic at the
+end column. Its fault run failed as it must.
+
+The cause is the ECO's column choice. Column 0 (``u_tile0`` and
+``u_tile4``) sits between its cluster inputs' hold at FF, which wants the
+tiles clocked earlier, and its cluster outputs' hold at SS, which wants them
+later. The choice predicted +12.8 ps at the inputs in the views and +28.5 ps
+at the outputs, and the route gave +1.7 and +52.7 ps: the tiles clocked
+about 24 ps (SS) and 11 ps (FF) later than predicted. All four columns
+moved less than predicted by about the same amount (16 to 24 ps at SS, 7 to
+11 ps at FF), and column 0 changed nothing but the two added root delay
+cells. The choice counted each added root cell at the root cells' mean
+stage delay (48.7 ps at SS, 23.2 ps at FF). An added cell goes after the
+last one, which then drives only the new cell's input, so each added about a
+tail cell's delay: column 0 moved 73.3 ps at SS and 35.5 ps at FF for the
+two, against 97.4 and 46.4 predicted and 69.2 and 35.7 ps at the RVT tail
+cells' mean. The window itself is open in flat timing: the cluster outputs
+of column 0 keep +33.1 ps of hold at SS and +37.5 ps at FF.
+
+Commit 138609b counts an added root cell at the RVT tail cells' mean. On
+this run's round 1 tables the choice is then one root cell and columns
+{1 L} {6 L} {5 R} {1 L}, with column 0 predicted at +14.2 ps at its inputs
+(FF) and +31.3 ps at its outputs (SS) in the views, worst margin -0.8 ps.
+It is laid out as run top-eco-7.

@@ -14,118 +14,103 @@ The routed tile at `COMPACT_WIDTH` = 160 (run tile-route-2): the monitor
 keep-out is the square at the south-west corner, the cluster edge is at the
 bottom, and M5 and M6 straps cross the rows.
 
-![routed top](runs/images/top_eco_6.png)
+![routed top](runs/images/top_route_9.png)
 
-The routed strip top (run top-eco-6): eight tiles in two mirrored rows, the
+The routed strip top (run top-route-9): eight tiles in two mirrored rows, the
 spine channel between them with the top's stage registers and the tiles'
 clock chains, and the centre block with the six SRAMs, the scheduler and its
 table.
 
 The block is **not signed off**. The tile is routed to GDS and `signoff run
-signoff/lbist_tile.toml` gives SIGNOFF PASS with 27 checks under the
+signoff/lbist_tile.toml` gives SIGNOFF PASS with 28 checks under the
 outline goal that the limits gained at RTL freeze (run tile-route-2,
-rebuilt from an empty folder and signed off again in the release run
-below).
+rebuilt from an empty folder in run top-route-9 and signed off again
+there).
 
-The top is routed to GDS with no router markers in run top-eco-6 (run
-top-route-8 and the ECO stage on it, in two rounds), and `signoff run
-signoff/lbist_top.toml` ran on it in full: SIGNOFF OPEN, 27 checks passed, open only on the two rows of `signoff/pending` (110.6 min at `-j 7`, `--record`). Setup and hold
-are met in every mode at SS, TT and FF: setup +14.4 ps at SS, hold +5.2 ps
-at worst (FF, shift and capture, the TAP crossing), so the hold aim of
-+5 ps is met in sign-off. Flat timing across the levels passes in every
-mode at SS and FF (worst hold +2.2 ps at SS, a tile-launched path). The
-equivalence and RTL checks now pass with the tiles' scan inputs held at 0
-in the functional comparison (`runs/equiv_scan_hold.rst`). What stays
-open: the cluster ports' buffers (a `tool:` row) and the top's mutation
-bar, one short, as listed below and in `signoff/pending`.
+The top on the present RTL is run top-route-9 (`runs/top_route_9.rst`):
+`make signoff` on commit aac7162 from synthesis to GDS, with no router
+markers after detailed route and both ECO rounds. Its full `signoff run
+signoff/lbist_top.toml` (9,581 s at `-j 8`) gave SIGNOFF FAIL with 27
+checks passed:
+- setup and hold are met in every mode at SS, TT and FF (slack 105 of 105):
+  setup +16.4 ps at SS, hold +1.7 ps at worst (FF, shift and capture, the
+  end column's cluster input `u_tile4/obs_in[774]`), under the hold aim of
+  +5 ps;
+- the record failed on one figure, the count of endpoints under exceptions
+  (1,812 on the mended RTL, 1,790 recorded on run top-eco-6), which the
+  command compares exactly; `runs/signoff.csv` still holds run
+  top-eco-6's figures, and the next full run on a final layout must renew
+  them with `--record`;
+- open on the two rows of `signoff/pending`: the cluster ports' buffers (a
+  `tool:` row, tried again with signoff 1.6d) and the mutation bar, one
+  short.
 
-Release 1.0 is not made yet. Its `make signoff` from a clean checkout, with
-the build link on an empty folder, needs about seven hours on 15 cores, and
-the run on the mended RTL (below, *Release run*) has not reached the top's
-sign-off.
+Flat timing across the levels fails on that layout: hold at FF is -2.1 ps
+in lbist, mbist and tap and -5.2 ps in shift and capture, at 100 cluster
+inputs of the end column's tiles `u_tile0` and `u_tile4`. Sign-off, which
+times the tiles through their views, reads those inputs about 7 ps better.
+The ECO stage's column choice had counted each added root delay cell at the
+root cells' mean stage delay, and each added about a tail cell's, so every
+column clocked 16 to 24 ps (SS) later than predicted. Commit 138609b
+corrects that, and run top-eco-7 lays the ECO out again on top-route-9's
+routed database (*Release run* below).
 
-Run top-route-7 had routed with no markers but missed hold by 39.3 ps at FF
-at the end columns' cluster inputs: once extracted, the top's registers came
-out 64 ps earlier at SS than the balance step had measured at global route,
-so the end columns' tiles clocked late against the cluster ports' reference.
-Run top-route-8 (`runs/top_route_8.rst`) rebuilt the top from its tree step
-with the test clock muxes kept whole, a leaf buffer of its own for each SRAM
-and registers moved off inner tree nets; its sign-off closed the clock slew
-at TT and the cloned mux's slew, and left hold at -12.4 ps at the cluster
-inputs, -18.1 ps at the scan inputs and setup at -5.0 ps. The ECO stage
-(`make top-eco`, run top-eco-2, `runs/top_eco_2.rst`) then set the tile
-columns again on the extracted wires (one BUFx4 out of every column) and
-repaired setup and hold on the routed database in one incremental route.
-Run top-eco-4 (`runs/top_eco_4.rst`) adds the slew repair and a second
-round on the first round's own extraction: a net that a repair splits keeps
-its old wire in the session that split it, which had hidden three hold
-misses at FF in trial top-eco-3. The second round also holds each hold path
-that a tile launches 23 ps (SS) and 10 ps (FF) above the aim, since the
-tiles' views carry only the late delay of each arc. That run still missed
-flat timing by 3.6 ps at an end column's cluster input in shift and
-capture: its column choice judged lbist mode alone, in whole BUFx4 steps.
-Runs top-eco-5 and top-eco-6 (`runs/top_eco_5.rst`, `runs/top_eco_6.rst`)
-time the columns in every mode at SS and FF, one session each, as sign-off
-does (with the clock gates read without their `when` condition, which had
-put shift mode's reference register 15.2 ps early), move a column in
-threshold-flavour steps of about a third of a BUFx4, predict a cell taken
-out at the tail cells' delay rather than the mean (the first cell takes the
-long wire's slow edge), and give delay buffers in round 2 to the hold
-endpoints that only the test modes time.
-Earlier ECO routes had diverged because their sessions extracted their own
-database before routing it; the extraction now runs in a session of its
-own. A skew allowance at the tile's ports, tried at 75 ps (run tile-route-3)
-and 50 ps (run tile-route-4), is not kept (`runs/tile_route_3.rst`).
+Release 1.0 is not made. A `make signoff` from an empty folder needs about
+seven hours on 15 cores, and no run has yet passed every step.
+
+How the top's flow came to its present form is told in the run records:
+run top-route-7 (`runs/top_route_7.rst`) missed hold at the end columns once
+extracted, since the top's registers came out earlier than the balance step
+had measured at global route; run top-route-8 kept the test clock muxes
+whole and gave each SRAM a leaf buffer; the ECO stage (`make top-eco`,
+`runs/top_eco_2.rst` to `runs/top_eco_6.rst`) sets the tile columns again on
+the extracted wires and repairs slew, setup and hold in two rounds, each on
+an extraction made in a session of its own. A skew allowance at the tile's
+ports, tried at 75 ps and 50 ps, is not kept (`runs/tile_route_3.rst`).
 
 The RTL was frozen at commit d83962d. Three changes with their reasons from
 the top-route-3 and top-route-4 reports followed (`runs/top_setup_rtl.rst`):
 a pipeline stage for the scheduler's golden beat, a word-address AHB-Lite
-crossing and a narrower START check. Run top-route-7 is the first to take
-them through sign-off.
-
-Commits d456f5d and aac7162 then mended six defects at the top's ports,
-each shown by a phase of a top bench run that fails on the RTL before them
-and passes after: the AHB-Lite slave took no transfer whose address phase
-the first `hclk` edge with `hresetn` high sampled, but answered it OKAY
-(`reset_fabric`); a `STATUS` read right after `MBIST_START` showed the
-previous run's result (`march_tap`); a `START` while memory BIST alone ran
-was answered OKAY without `REFUSED`, so a poll ended on the previous
-session's pass (`poll`); the TAP lost TMS on the first `tck` edge after
-`trst_n` and `tdo_en` was high for half a cycle after `trst_n` with `tck`
-stopped (`reset_tap`); and a refused `REG_ACCESS` lost its `ERROR` when the
-access in flight completed (`groups85`). Every layout and sign-off figure
-above and in the table below is from the RTL before those commits (runs up
-to top-eco-6). Run top-route-9 (`runs/top_route_9.rst`) lays out the mended
-RTL from synthesis with `make signoff`, on the tile views of the rebuilt
-tile; the tile does not change.
+crossing and a narrower START check. Commits d456f5d and aac7162 then
+mended six defects at the top's ports, each shown by a phase of a top bench
+run that fails on the RTL before them and passes after: the AHB-Lite slave
+took no transfer whose address phase the first `hclk` edge with `hresetn`
+high sampled, but answered it OKAY (`reset_fabric`); a `STATUS` read right
+after `MBIST_START` showed the previous run's result (`march_tap`); a
+`START` while memory BIST alone ran was answered OKAY without `REFUSED`, so
+a poll ended on the previous session's pass (`poll`); the TAP lost TMS on
+the first `tck` edge after `trst_n` and `tdo_en` was high for half a cycle
+after `trst_n` with `tck` stopped (`reset_tap`); and a refused `REG_ACCESS`
+lost its `ERROR` when the access in flight completed (`groups85`). Run
+top-route-9 is the first layout of the mended RTL; the tile does not change.
 
 ## Targets and measured results
 
-The top's rows are from run top-eco-6, on the RTL before d456f5d. Run
-top-route-9 on the mended RTL is in *Release run* below.
+The top's rows are from run top-route-9 (commit aac7162, the mended RTL)
+unless another run is named.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| tile, `signoff run` in every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 27 checks; setup +71.2 ps (SS), hold +12.1 ps (FF); die area 6,903.3 um2 within the locked 6,835 to 6,973 um2; 0 router markers | tile-route-2 (9540f63); rebuilt and signed off again at 7543e2f |
+| tile, `signoff run` in every mode at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 28 checks; setup +71.2 ps (SS), hold +12.1 ps (FF); die area 6,903.3 um2 within the locked 6,835 to 6,973 um2; 0 router markers | tile-route-2 (9540f63); rebuilt from an empty folder and signed off again in run top-route-9 (aac7162, 555 s at `-j 6`) |
 | tile static IR drop | at most 0.4% | 0.37% VDD, 0.33% VSS | tile-route-2, 9540f63 |
 | tile size | about 24,000 instances | 24,578 placed with hold cells (18,174 after synthesis) | tile-route-2, 9540f63 |
 | tile outline | 3:1 at 52% | 143.64 x 48.06 um, 52.1% at the floorplan, 63.1% routed | tile-route-2, 9540f63 |
-| top size | corrected in *Specification*, section Sizes measured | 26,983 logic cells routed (run top-eco-6, with the ECO's hold and delay buffers); the strip places 224,098 (run top-route-4) | top-eco-6, c52a3bf |
-| top clock tree | setup and hold met at SS and FF | after the tree step, before the repairs at global route: setup +29.6 ps and hold +2.9 ps (SS), hold -32.3 ps (FF); after them at global route: setup +10.1 ps, hold +12.5 ps (SS), hold -6.1 ps (FF) | top-route-7, 32ba05b |
-| top routing, GDS | no router markers | 0 markers in run top-route-8; the ECO's two incremental routes: 0 markers after 5 passes (511 nets, 38 min) and after 5 passes (161 nets) at 8 threads; 26,983 logic cells, 4,198.5 um2 of the top's own cells | top-eco-6, c52a3bf |
-| top, `signoff run` in every mode at SS, TT and FF | SIGNOFF PASS | **not signed off**: SIGNOFF OPEN, 27 passed; setup +14.4 ps (SS) and hold +5.2 ps (FF, shift and capture; +9.9 ps in lbist) in every mode and corner, slack 105 of 105; equiv and rtl pass; open: the port-buffer item (`tool:`) and mutants 25 of 30; clocks, drc, lvs, ir, gatesim, crossings, constrained, sdc, exceptions, coverage, levels pass; record figures written by this run (`--record`) | top-eco-6, c52a3bf (110.6 min at `-j 7`) |
-| cluster port wiring (stands in for the port-buffer item) | each port on exactly one pin of its own tile | 13,320 of 13,320 | `make check-cluster-ports`, top-eco-6 |
-| strip | about 760 x 110 um, 12 um spine, plain channels at most 12 um | 743.04 x 109.35 um, spine 12.0 um, plain channels 4.536 um (`make check-channels`) | top-eco-6, c52a3bf |
+| top size | corrected in *Specification*, section Sizes measured | 27,844 logic cells routed (with the ECO's hold and delay buffers), 22,144 after synthesis; the strip places 224,098 (run top-route-4) | top-route-9, aac7162 |
+| top clock tree | setup and hold met at SS and FF | after the tree step, before the repairs at global route: setup +15.0 ps and hold +10.1 ps (SS), hold -34.7 ps (FF); after them at global route: setup +14.4 ps, hold +13.7 ps (SS), hold +10.0 ps (FF) | top-route-9, aac7162 |
+| top routing, GDS | no router markers | detailed route to 0 violations in 8 passes (63 min); the ECO's two incremental routes: 0 markers after 6 passes (538 nets) and after 7 passes (126 nets) at 8 threads; 27,844 logic cells, 4,278.4 um2 of the top's own cells | top-route-9, aac7162 |
+| top, `signoff run` in every mode at SS, TT and FF | SIGNOFF PASS | **not signed off**: SIGNOFF FAIL, 27 passed; setup +16.4 ps (SS) and hold +1.7 ps (FF, shift and capture; +4.8 ps in lbist) in every mode and corner, slack 105 of 105; failed: record (excepted endpoints 1,812 against 1,790 recorded on top-eco-6, not yet renewed); open: the port-buffer item (`tool:`) and mutants 25 of 30; equiv, rtl, clocks, drc, lvs, ir, gatesim, crossings, constrained, sdc, exceptions, coverage, levels pass | top-route-9, aac7162 (9,581 s at `-j 8`) |
+| cluster port wiring (stands in for the port-buffer item) | each port on exactly one pin of its own tile | 13,320 of 13,320 | `make check-cluster-ports`, top-route-9 |
+| strip | about 760 x 110 um, 12 um spine, plain channels at most 12 um | 743.04 x 109.35 um, spine 12.0 um, plain channels 4.536 um (`make check-channels`) | top-route-9, aac7162 |
 | keep-out | 14 x 14 um, no cells, no M1 to M4 routing | clear, with M1 to M4 blockages | tile-w160, d73b2a7 |
-| SLVT share | at most 32% of cells | tile 14.6%, top 16.5% (routed) | `make check-slvt`, top-eco-6 |
-| scan chains | 16 per level within 2%, lockup latches | tile 376 to 377 flops with 16 lockup latches; top 3,380 to 3,385 elements with 23 lockup latches, 3 registers off the chains; the chain definitions pass at both levels and the shift simulation passes on all 32 chains | `make handoff` (scan definitions) and `make netlist-sim`, top-eco-6 with the rebuilt tile |
-| clock skew | tile at most 88.9 ps; tile to top at each spine edge at most 150.8 ps (own checks) | tile 44.7 ps (SS), 24.6 ps (FF); spine edges 36.1 to 60.1 ps (SS), 17.4 to 28.9 ps (FF) | `make check-clocks`, top-eco-6 |
-| flat timing across the levels | met in every mode at SS and FF | met in all 10 mode and corner runs: setup +14.4 ps (SS); hold +2.2 ps (SS, `u_tile0/u_seq/sig_data[11]` into `u_bcast/return_data[11]`) and +5.2 ps (FF, the TAP crossing in shift and capture); port budgets count from sign-off's reference register | `make flat-timing`, top-eco-6 |
-| static IR drop at the top | at most 2.0% at the workload's power | 1.87% (13.1 mV) | top-route-4, a5575c6 |
+| SLVT share | at most 32% of cells | tile 14.6%, top 13.3% (routed) | `make check-slvt`, top-route-9 |
+| scan chains | 16 per level within 2%, lockup latches | tile 376 to 377 flops with 16 lockup latches; top 3,381 to 3,386 elements (spread 0.15%) with 26 lockup latches, 3 registers off the chains; the chain definitions pass at both levels and the shift simulation passes on all 32 chains | `make handoff` (scan definitions), `make scan-sim-tile` and `make scan-sim-top`, top-route-9 |
+| clock skew | tile at most 88.9 ps; tile to top at each spine edge at most 150.8 ps (own checks) | tile 44.7 ps (SS), 24.6 ps (FF); spine edges 20.5 to 115.8 ps (SS), 24.7 to 50.6 ps (FF) | `make check-clocks`, top-route-9 |
+| flat timing across the levels | met in every mode at SS and FF | **missed** at FF in all five modes: hold -2.1 ps (lbist, mbist, tap) and -5.2 ps (shift and capture) at `cluster4_obs_in[774]` into `u_tile4`, 100 end-column inputs under 0 in shift; met at SS (setup +16.4 ps, hold +8.9 ps); port budgets count from sign-off's reference register | `make flat-timing`, top-route-9 |
+| static IR drop at the top | at most 2.0% at the workload's power | 1.87% (13.1 mV) | sign-off, top-route-9 |
 | throughput | at most 1 idle cycle at a switch, none elsewhere | 0 and 0 (tile and top benches) | bench runs, 6dec01d |
 | phase command | at most 7 cycles, equal in all tiles | 6 (tile part measured as 4); equal, checked every cycle in the top bench | bench runs, 6dec01d |
-| coverage | 90% of lines and branches | tile 100% and 100%; top 98.04% and 95.20% on the mended RTL | tile: top-route-4 sign-off; top: `--only coverage` on aac7162 |
-| mutants | 26 of 30 and 14 of 20 | tile 30 of 30 and 19 of 20; **top 25 of 30** and 19 of 20 (the same on the mended RTL, 641 s at `-j 4`) | runs/mutants.rst; top remeasured on aac7162 |
+| coverage | 90% of lines and branches | tile 100% and 100%; top 98.04% and 95.20% on the mended RTL | tile: top-route-4 sign-off; top: top-route-9 sign-off |
+| mutants | 26 of 30 and 14 of 20 | tile 30 of 30 and 19 of 20; **top 25 of 30** and 19 of 20 (the same five survivors on the mended RTL) | runs/mutants.rst; top-route-9 sign-off |
 | no unknown control output after reset | none | none in 7,029 samples (Icarus, RTL) | `make xcheck` |
 
 The run records are in `runs/` (`runs/index.rst` has the table of runs).
@@ -147,7 +132,7 @@ Closed:
   the head of its chain, and the constrained check passes in every mode.
 - The tile to GDS with SIGNOFF PASS, and its views for the top, one corner per
   session (`make tile-views`).
-- The top to GDS (`make top-final`, run top-eco-6) with no router markers,
+- The top to GDS (`make top-final`, run top-route-9) with no router markers,
   after global placement kept the spine channel's last 24 um before the
   centre block free at each end (run top-route-6's router had left every
   marker there). Leaf clock buffers stand on their registers, clock gates
@@ -155,7 +140,8 @@ Closed:
   delayed core-tree taps and kept whole through the tree step, each SRAM
   has a leaf buffer of its own, and the tiles' clock chains are delayed per
   column, at global route and again on the routed database.
-- The ECO stage on the routed top (`make top-eco`, run top-eco-6), in two
+- The ECO stage on the routed top (`make top-eco`, runs top-eco-6 and
+  top-route-9), in two
   rounds of one incremental route each that touch only the changed nets.
   Before each round, ten sessions (five modes, SS and FF) time the tile
   columns and the hold endpoints as sign-off does. Round 1 chooses each
@@ -167,13 +153,13 @@ Closed:
   own, which is what kept the routes from diverging as the earlier ECO
   trials had.
 - Setup and hold in every mode at SS, TT and FF in sign-off (run
-  top-eco-6: setup +14.4 ps at SS, hold +5.2 ps at worst, which meets the
-  hold aim of +5 ps), the clock slew at TT (run top-route-8) and the slew at
-  SS (run top-eco-4).
-- Flat timing across the levels in every mode at SS and FF (`make
-  flat-timing`, run top-eco-6; its fault target fails all three of its
-  faults). It counts the port budgets from sign-off's own reference
-  register and reads the clock gates as sign-off does.
+  top-route-9: setup +16.4 ps at SS, hold +1.7 ps at worst), the clock slew
+  at TT (run top-route-8) and the slew at SS (run top-eco-4).
+- Flat timing across the levels (`make flat-timing`, with a fault target
+  that fails all three of its faults) counts the port budgets from
+  sign-off's own reference register and reads the clock gates as sign-off
+  does. It passed in every mode on run top-eco-6 and misses hold at FF on
+  run top-route-9 (listed under Open).
 - The equivalence and RTL checks at the top, with the tiles' scan inputs
   held at 0 in the functional comparison; the scan shift simulation covers
   their wiring (`runs/equiv_scan_hold.rst`).
@@ -184,57 +170,55 @@ Closed:
   them from being cloned.
 - Scan chain definitions of both levels, as a scan DEF and a table, from the
   routed databases (`make scan-defs`, with a fault target, run by `make
-  handoff`); they pass on run top-eco-6.
+  handoff`); they pass on run top-route-9.
 - Hand-off views written with their extracted wires, one corner a session,
   for SS, TT and FF, with both netlists, SPEF and every mode's SDC (`make
-  handoff`, which passed on run top-eco-6 and the rebuilt tile); `make
+  handoff`, which passed on run top-route-9 and the rebuilt tile); `make
   view-check` times every port through each view against flat within 2 ps
   and each view session against sign-off within 5 ps, and fails on a view
-  written without wires (`view-check-fault`). It passes on top-eco-6 and the
-  rebuilt tile (largest port difference 1.9 ps; session and sign-off equal at
-  the top at SS and TT).
+  written without wires (`view-check-fault`). It passes on top-route-9 and
+  the rebuilt tile (every port within 2 ps at SS, TT and FF).
 - The project's own checks, each with a fault target that must fail: SLVT
   share, tile utilization, plain channel width, clock skew and insertion and
-  the cluster-port wiring (`make layout-checks`, all pass on top-eco-6),
+  the cluster-port wiring (`make layout-checks`, all pass on top-route-9),
   scan shift through every chain and the hand-off simulations (`make
   netlist-sim`: scan shift on all 32 chains, March C- through the TAP with
   and without stuck-at faults, `short_group`, `one_group` and `unknown`,
   whose second session flips one observation bit and must fail in tile 3
-  alone; all pass on the final netlists of top-eco-6 and the rebuilt tile, zero delay, Verilator), and the four-state reset run
-  (`make xcheck`, passes on the RTL of aac7162).
+  alone; all pass on the final netlists of top-route-9 and the rebuilt
+  tile, zero delay, Verilator), and the four-state reset run (`make
+  xcheck`, passes on the RTL of aac7162).
 
-Open (each stands in `signoff/pending`):
-- The top is not signed off. `signoff run signoff/lbist_top.toml` (run
-  top-eco-6) misses:
+Open:
+- The top is not signed off. `signoff run signoff/lbist_top.toml` on run
+  top-route-9 gave SIGNOFF FAIL: the record's count of endpoints under
+  exceptions (1,812 against 1,790 recorded on run top-eco-6, not yet
+  renewed), and the two rows of `signoff/pending`:
   - the port-buffer item: the cluster ports' buffers are the tiles' own
     boundary buffers, which the check does not take as a port's buffer. This
     is a `tool:` row, tried again with signoff 1.6d, and `make
-    check-cluster-ports` stands in (13,320 of 13,320 on top-eco-6);
+    check-cluster-ports` stands in (13,320 of 13,320 on top-route-9);
   - its mutation bar (25 of 30; `runs/mutants.rst` shows four survivors
     equivalent at the top's ports and caught by the tile bench, and the
     fifth moving only a disabled macro's address pins; more patience did
     not let the command's set-aside analysis of it finish).
-- Flat timing meets hold at SS by +2.2 ps, under the hold aim of +5 ps, on
-  a tile-launched path into `u_bcast/return_data`, which the ECO holds to
-  +28 ps on the views: the tile's early-to-late spread there (about 26 ps
-  at SS) is larger than the 23 ps margin (noted in `runs/top_eco_6.rst`;
-  the aim is met in sign-off).
-- The timing views: only one clock-to-output delay per edge and no on-chip
-  variation in their checks, so hold at a tile's outputs through a view
-  is optimistic by up to about 26 ps at SS; paths between the levels are
-  signed off flat (`doc/integration.rst`, Timing views). The agreement of
-  views and flat timing within about 6 ps on hold into the tiles (issue
-  item) was not measured on run top-eco-6; the spread found at an end
-  column's cluster input was 6.7 ps at FF in run top-eco-4.
-- The mended RTL (d456f5d, aac7162) has no sign-off at the top yet: run
-  top-route-9 has not reached the top's `signoff run`, the netlist
-  simulations on its netlists, the hand-off views or the own checks
-  (*Release run* below). Release 1.0 is not made.
+- Flat timing misses hold at FF on run top-route-9 by up to 5.2 ps (shift
+  and capture) and 2.1 ps (lbist, mbist, tap), at the cluster inputs of
+  the end column's tiles `u_tile0` and `u_tile4`. Sign-off's hold there is
+  +1.7 ps, under the +5 ps aim. The ECO's column choice overestimated what
+  an added root delay cell moves; commit 138609b corrects the prediction
+  and run top-eco-7 takes it through the ECO stage again
+  (`runs/top_route_9.rst`, *Release run* below).
 - `make tile-input-hold` (hold at every tile input through the views
-  against flat, limit 6 ps) is written and its comparison was tried on
-  made-up tables (it fails on a 9 ps difference and on a pin that only one
-  side times), but it has not run on a routed top, nor has its fault
-  target: both need the top's sign-off folder.
+  against flat, limit 6 ps) fails on run top-route-9: the views read the
+  end column's worst inputs 6.7 to 7.0 ps better than flat at FF, and
+  scan inputs with over 500 ps of slack up to 62 ps apart. Its fault
+  target fails as it must. It is not part of `make signoff`.
+- The timing views carry one clock-to-output delay per edge and no on-chip
+  variation in their checks, so hold at a tile's outputs through a view
+  is optimistic, by up to 25.4 ps at SS and 11.1 ps at FF at the cluster
+  outputs of run top-route-9; paths between the levels are judged flat
+  (*Integration notes*, Timing views).
 - Weaknesses of the RTL, stated in *Interface* and not changed: an
   `MBIST_START` written while a session runs without memory BIST is ignored,
   and a poll then ends on the last memory BIST result (check `BUSY` and
@@ -304,8 +288,8 @@ Both flows run at 8 threads (the tile's `NUM_CORES`, the top's `TOP_CORES`),
 since a run repeats exactly only at the same thread count; the tile takes
 about an hour and the top about two and a half hours from synthesis to GDS on 15 cores (run
 top-route-7, with another route beside it: 55 minutes in the tree step and 46 in detailed route),
-and the top's full sign-off run took 110 minutes at `-j 10` (run top-eco-4), most of
-it in the timing audits at SS. From an empty folder (release run on 0093e46), the
+and the top's full sign-off run took 110 minutes at `-j 10` (run top-eco-4) and
+160 minutes at `-j 8` (run top-route-9), most of it in the timing audits at SS. From an empty folder (release run on 0093e46), the
 tile took 87 minutes to its views, its sign-off 14 minutes beside the top's build,
 and the top about three hours to its routed database; the ECO stage takes
 about 95 minutes more (run top-eco-6).
@@ -324,27 +308,32 @@ Earlier runs of it (on c52a3bf and on 0093e46, the flow of run top-eco-6)
 were stopped in the top's ECO stage and detailed route, and their folders
 were lost with their machines, so nothing of them stands.
 
-The run of this session (run top-route-9, `runs/top_route_9.rst`) is the
-first on the mended RTL. The tile was rebuilt from an empty folder by
-`make tile-views` first, and `make signoff` on commit aac7162 then started
-at 23:19 UTC on 25 December:
+Run top-route-9 (`runs/top_route_9.rst`) is the first on the mended RTL.
+The tile was rebuilt from an empty folder by `make tile-views` first, and
+`make signoff` on commit aac7162 then started at 23:19 UTC on 25 December.
+It was stopped as the top's sign-off started, and resumed on the same
+folder and commit at 04:04 UTC on 26 December, where every stage up to the
+GDS was kept:
 
 | step | result | time |
 |---|---|---|
 | `tile-views` (before the run) | passed; the tile's final report equals run tile-route-2's line for line (setup +71.6 ps SS, +165.2 ps FF; hold +40.2 ps SS, +12.1 ps FF; 24,578 instances; 0 router markers) | 50 minutes |
-| `signoff-tile` | SIGNOFF PASS lbist_tile, 28 checks | 552 s, beside the top's build |
-| `top-final` | synthesis to the route check in 71 minutes (overflow 0; setup +14.4 ps, hold +13.7 ps at SS; setup +135.0 ps, hold +10.0 ps at FF); detailed route to 0 violations in 63 minutes; the ECO stage in two rounds, each routed to 0 markers, ending on its own extraction at setup +16.4 ps, hold +21.5 ps (SS) and setup +185.1 ps, hold +2.8 ps (FF), lbist mode; the final stage wrote the GDS with 0 router markers, 27,844 instances and 4,278.4 um2 of cells, and its report reads the same slack | 4 h 11 min (to 03:31 UTC) |
+| `signoff-tile` | SIGNOFF PASS lbist_tile, 28 checks | 552 s, beside the top's build; 555 s on resuming |
+| `top-final` | synthesis to the route check in 71 minutes (overflow 0; setup +14.4 ps, hold +13.7 ps at SS; setup +135.0 ps, hold +10.0 ps at FF); detailed route to 0 violations in 63 minutes; the ECO stage in two rounds, each routed to 0 markers, ending on its own extraction at setup +16.4 ps, hold +21.5 ps (SS) and setup +185.1 ps, hold +2.8 ps (FF), lbist mode; the final stage wrote the GDS with 0 router markers, 27,844 instances and 4,278.4 um2 of cells | 4 h 11 min (to 03:31 UTC) |
+| `signoff-top` | SIGNOFF FAIL, 27 passed: record (excepted endpoints); open on the two pending rows; slack 105 of 105, hold +1.7 ps at FF | 9,581 s at `-j 8` |
+| `handoff`, `scan-sim-tile`, `scan-sim-top`, `scan-defs`, `handoff-sim`, `xcheck` | all passed, beside the top's sign-off | 1,042, 47, 336, 8, 502 and 9 s |
+| `layout-checks`, `view-check` | passed | 266 s for the view check |
+| `flat-timing` | failed: hold at FF, -5.2 ps at worst | |
+| whole resumed run | 11 steps passed, 2 failed (`signoff-top`, `flat-timing`) | 11,150 s |
 
-The run was stopped as the top's sign-off started, when this work landed.
-The top's sign-off, the hand-off views and the own checks have not run on
-the mended RTL, so no release figure exists yet. From an empty folder the
-whole command takes about seven hours here (tile 50 minutes, the top about
-four hours to its GDS with the ECO stage, its sign-off about two hours,
-then the own checks), more than a session allows before its work must
-land. The next step resumes `make signoff` in the same folder on the same
-commit, whose stages rerun only where their inputs' content changed. Only
-after it has run to its end can release 1.0 be marked and `signoff run
---release` be recorded.
+The top's sign-off took 9,581 s here against 110 minutes on run top-eco-6,
+most of it in the timing audits at SS of the five modes, about 75 minutes
+each, three and then two side by side.
+
+Run top-eco-7 takes commit 138609b's column choice through the ECO stage
+again on top-route-9's routed database, in a separate build folder; its
+figures are in `runs/top_route_9.rst` as far as it got. Release 1.0 is not
+marked, and `signoff run --release` has not been recorded.
 
 ## Make targets
 
