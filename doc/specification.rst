@@ -204,7 +204,12 @@ Clock trees
    at the pin's change, which includes the sharper edge that the next
    stage sees. A column's cells all take one flavour, so that a column
    moves in steps of about a third of a BUFx4 (column 3's second cell is
-   34.4 ps at SS and 18.0 ps at FF in RVT, 22.9 and 14.6 ps in SLVT). The root cells added and each column's count and
+   34.4 ps at SS and 18.0 ps at FF in RVT, 22.9 and 14.6 ps in SLVT). An
+   added root cell goes after the last one, which then drives only the new
+   cell's input, so it counts at the mean RVT tail cell of the columns and
+   not at the root cells' mean (run top-route-9 added two, predicted at the
+   mean to move every column 97.4 ps at SS, and they moved column 0 by
+   73.3 ps; run top-eco-7 predicted at the tail cell within 1 ps). The root cells added and each column's count and
    flavour are those that give the largest worst margin over every column,
    kind and corner. The margins: setup above the setup aim (10 ps); hold
    at the cluster ports above the hold aim (5 ps) plus the views' spread

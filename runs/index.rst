@@ -290,3 +290,14 @@ Runs
      - 0 router markers (detailed route, both ECO rounds)
      - 4,278.4
      - top_route_9.rst
+   * - top-eco-7
+     - top
+     - 138609b
+     - ECO and final stages again on top-route-9's routed database with the corrected root-cell step, GDS, sign-off slack, parasitics and electrical (``--only``), flat timing
+     - +16.9 (sign-off, SS)
+     - 0
+     - +5.8 (SS, shift and capture), +8.5 (FF, shift and capture), sign-off; flat +0.8 (SS), +6.0 (FF)
+     - not run (incremental)
+     - 0 router markers
+     - 4,282.9
+     - top_eco_7.rst

@@ -52,8 +52,15 @@ times the tiles through their views, reads those inputs about 7 ps better.
 The ECO stage's column choice had counted each added root delay cell at the
 root cells' mean stage delay, and each added about a tail cell's, so every
 column clocked 16 to 24 ps (SS) later than predicted. Commit 138609b
-corrects that, and run top-eco-7 lays the ECO out again on top-route-9's
-routed database (*Release run* below).
+corrects that, and run top-eco-7 (`runs/top_eco_7.rst`) laid the ECO out
+again on top-route-9's routed database, with 0 router markers, 27,908
+cells and 4,282.9 um2. Its predictions held within 1 ps. On it, sign-off's
+slack check passes 105 of 105 with hold +5.8 ps at worst (SS, shift and
+capture) and +8.5 ps at FF, and flat timing passes in all ten mode and
+corner runs (hold +0.8 ps at SS on a tile-launched path, +6.0 ps at FF;
+the end column's cluster inputs +8.1 ps at FF). Only the slack, parasitics
+and electrical checks have run on top-eco-7; its full `signoff run` (with
+`--record`), hand-off views, netlist simulations and own checks have not.
 
 Release 1.0 is not made. A `make signoff` from an empty folder needs about
 seven hours on 15 cores, and no run has yet passed every step.
@@ -98,14 +105,14 @@ unless another run is named.
 | top size | corrected in *Specification*, section Sizes measured | 27,844 logic cells routed (with the ECO's hold and delay buffers), 22,144 after synthesis; the strip places 224,098 (run top-route-4) | top-route-9, aac7162 |
 | top clock tree | setup and hold met at SS and FF | after the tree step, before the repairs at global route: setup +15.0 ps and hold +10.1 ps (SS), hold -34.7 ps (FF); after them at global route: setup +14.4 ps, hold +13.7 ps (SS), hold +10.0 ps (FF) | top-route-9, aac7162 |
 | top routing, GDS | no router markers | detailed route to 0 violations in 8 passes (63 min); the ECO's two incremental routes: 0 markers after 6 passes (538 nets) and after 7 passes (126 nets) at 8 threads; 27,844 logic cells, 4,278.4 um2 of the top's own cells | top-route-9, aac7162 |
-| top, `signoff run` in every mode at SS, TT and FF | SIGNOFF PASS | **not signed off**: SIGNOFF FAIL, 27 passed; setup +16.4 ps (SS) and hold +1.7 ps (FF, shift and capture; +4.8 ps in lbist) in every mode and corner, slack 105 of 105; failed: record (excepted endpoints 1,812 against 1,790 recorded on top-eco-6, not yet renewed); open: the port-buffer item (`tool:`) and mutants 25 of 30; equiv, rtl, clocks, drc, lvs, ir, gatesim, crossings, constrained, sdc, exceptions, coverage, levels pass | top-route-9, aac7162 (9,581 s at `-j 8`) |
+| top, `signoff run` in every mode at SS, TT and FF | SIGNOFF PASS | **not signed off**. Run top-eco-7 (138609b, `--only parasitics,slack,electrical`): slack 105 of 105, setup +16.9 ps (SS), hold +5.8 ps (SS, shift and capture) and +8.5 ps (FF); no full run. Run top-route-9: SIGNOFF FAIL, 27 passed; setup +16.4 ps (SS) and hold +1.7 ps (FF, shift and capture; +4.8 ps in lbist) in every mode and corner, slack 105 of 105; failed: record (excepted endpoints 1,812 against 1,790 recorded on top-eco-6, not yet renewed); open: the port-buffer item (`tool:`) and mutants 25 of 30; equiv, rtl, clocks, drc, lvs, ir, gatesim, crossings, constrained, sdc, exceptions, coverage, levels pass | top-route-9, aac7162 (9,581 s at `-j 8`) |
 | cluster port wiring (stands in for the port-buffer item) | each port on exactly one pin of its own tile | 13,320 of 13,320 | `make check-cluster-ports`, top-route-9 |
 | strip | about 760 x 110 um, 12 um spine, plain channels at most 12 um | 743.04 x 109.35 um, spine 12.0 um, plain channels 4.536 um (`make check-channels`) | top-route-9, aac7162 |
 | keep-out | 14 x 14 um, no cells, no M1 to M4 routing | clear, with M1 to M4 blockages | tile-w160, d73b2a7 |
 | SLVT share | at most 32% of cells | tile 14.6%, top 13.3% (routed) | `make check-slvt`, top-route-9 |
 | scan chains | 16 per level within 2%, lockup latches | tile 376 to 377 flops with 16 lockup latches; top 3,381 to 3,386 elements (spread 0.15%) with 26 lockup latches, 3 registers off the chains; the chain definitions pass at both levels and the shift simulation passes on all 32 chains | `make handoff` (scan definitions), `make scan-sim-tile` and `make scan-sim-top`, top-route-9 |
 | clock skew | tile at most 88.9 ps; tile to top at each spine edge at most 150.8 ps (own checks) | tile 44.7 ps (SS), 24.6 ps (FF); spine edges 20.5 to 115.8 ps (SS), 24.7 to 50.6 ps (FF) | `make check-clocks`, top-route-9 |
-| flat timing across the levels | met in every mode at SS and FF | **missed** at FF in all five modes: hold -2.1 ps (lbist, mbist, tap) and -5.2 ps (shift and capture) at `cluster4_obs_in[774]` into `u_tile4`, 100 end-column inputs under 0 in shift; met at SS (setup +16.4 ps, hold +8.9 ps); port budgets count from sign-off's reference register | `make flat-timing`, top-route-9 |
+| flat timing across the levels | met in every mode at SS and FF | met in all 10 mode and corner runs on run top-eco-7: setup +16.9 ps (SS); hold +0.8 ps (SS, `u_tile4/u_seq/sig_data[6]` into `u_bcast/return_data[70]`) and +6.0 ps (FF); end column's cluster inputs +8.1 ps (FF). **Missed** on run top-route-9 at FF: -2.1 ps (lbist, mbist, tap) and -5.2 ps (shift and capture) at `cluster4_obs_in[774]` into `u_tile4`; port budgets count from sign-off's reference register | `make flat-timing`, top-eco-7 and top-route-9 |
 | static IR drop at the top | at most 2.0% at the workload's power | 1.87% (13.1 mV) | sign-off, top-route-9 |
 | throughput | at most 1 idle cycle at a switch, none elsewhere | 0 and 0 (tile and top benches) | bench runs, 6dec01d |
 | phase command | at most 7 cycles, equal in all tiles | 6 (tile part measured as 4); equal, checked every cycle in the top bench | bench runs, 6dec01d |
@@ -206,13 +213,19 @@ Open:
   and capture) and 2.1 ps (lbist, mbist, tap), at the cluster inputs of
   the end column's tiles `u_tile0` and `u_tile4`. Sign-off's hold there is
   +1.7 ps, under the +5 ps aim. The ECO's column choice overestimated what
-  an added root delay cell moves; commit 138609b corrects the prediction
-  and run top-eco-7 takes it through the ECO stage again
-  (`runs/top_route_9.rst`, *Release run* below).
+  an added root delay cell moves; commit 138609b corrects the prediction.
+  Run top-eco-7 (the ECO stage again on top-route-9's routed database)
+  passes flat timing in every mode, but its flat hold at SS is +0.8 ps on a
+  tile-launched path into `u_bcast/return_data`, under the +5 ps aim, and
+  it has had only the slack, parasitics and electrical checks of sign-off.
+  Its full sign-off is the next step, with `--record`, since
+  `runs/signoff.csv` holds run top-eco-6's figures.
 - `make tile-input-hold` (hold at every tile input through the views
-  against flat, limit 6 ps) fails on run top-route-9: the views read the
-  end column's worst inputs 6.7 to 7.0 ps better than flat at FF, and
-  scan inputs with over 500 ps of slack up to 62 ps apart. Its fault
+  against flat, limit 6 ps) fails on runs top-route-9 and top-eco-7: the
+  views read the end column's worst cluster input 6.7 to 7.0 ps better
+  than flat at FF (+14.8 against +8.1 ps on top-eco-7), the tiles'
+  `core_clk` pins, which carry the tile-launched paths, up to 29 ps better,
+  and scan inputs with over 500 ps of slack up to 62 ps apart. Its fault
   target fails as it must. It is not part of `make signoff`.
 - The timing views carry one clock-to-output delay per edge and no on-chip
   variation in their checks, so hold at a tile's outputs through a view
@@ -330,10 +343,12 @@ The top's sign-off took 9,581 s here against 110 minutes on run top-eco-6,
 most of it in the timing audits at SS of the five modes, about 75 minutes
 each, three and then two side by side.
 
-Run top-eco-7 takes commit 138609b's column choice through the ECO stage
-again on top-route-9's routed database, in a separate build folder; its
-figures are in `runs/top_route_9.rst` as far as it got. Release 1.0 is not
-marked, and `signoff run --release` has not been recorded.
+Run top-eco-7 (`runs/top_eco_7.rst`) took commit 138609b's column choice
+through the ECO and final stages again on a copy of top-route-9's build
+folder (`make top-final`, 06:55 to 08:56 UTC), then `signoff run --only
+parasitics,slack,electrical` (410 s) and `make flat-timing` on it. The
+rest of `make signoff` has not run on it. Release 1.0 is not marked, and
+`signoff run --release` has not been recorded.
 
 ## Make targets
 
