@@ -117,10 +117,17 @@ read ``u_tile4/obs_in[774]`` at +14.8 ps in shift against +8.1 ps flat, and
 every mode has thousands of pins more than 6 ps apart, most of them scan
 inputs with hundreds of ps of slack and the tiles' clock pins.
 
+Netlist simulations
+-------------------
+
+On this run's final netlist and the rebuilt tile's: ``make scan-sim-top``
+shifts all 16 top chains with their defined length and polarity, ``make
+handoff-sim`` passes march_tap, short_group, one_group and unknown, and
+``make scan-defs`` passes at both levels.
+
 Not run
 -------
 
 The full ``signoff run`` of the top (with ``--record``, since
 ``runs/signoff.csv`` holds run top-eco-6's figures), the hand-off views,
-the netlist simulations, the layout checks and the view check have not run
-on this layout.
+the layout checks and the view check have not run on this layout.

@@ -58,9 +58,11 @@ cells and 4,282.9 um2. Its predictions held within 1 ps. On it, sign-off's
 slack check passes 105 of 105 with hold +5.8 ps at worst (SS, shift and
 capture) and +8.5 ps at FF, and flat timing passes in all ten mode and
 corner runs (hold +0.8 ps at SS on a tile-launched path, +6.0 ps at FF;
-the end column's cluster inputs +8.1 ps at FF). Only the slack, parasitics
-and electrical checks have run on top-eco-7; its full `signoff run` (with
-`--record`), hand-off views, netlist simulations and own checks have not.
+the end column's cluster inputs +8.1 ps at FF). Its netlist simulations
+(scan shift of the top's 16 chains and the four hand-off runs) and scan
+definitions pass. Of sign-off, only the slack, parasitics and electrical
+checks have run on top-eco-7; its full `signoff run` (with `--record`),
+hand-off views, layout checks and view check have not.
 
 Release 1.0 is not made. A `make signoff` from an empty folder needs about
 seven hours on 15 cores, and no run has yet passed every step.
@@ -346,8 +348,9 @@ each, three and then two side by side.
 Run top-eco-7 (`runs/top_eco_7.rst`) took commit 138609b's column choice
 through the ECO and final stages again on a copy of top-route-9's build
 folder (`make top-final`, 06:55 to 08:56 UTC), then `signoff run --only
-parasitics,slack,electrical` (410 s) and `make flat-timing` on it. The
-rest of `make signoff` has not run on it. Release 1.0 is not marked, and
+parasitics,slack,electrical` (410 s), `make flat-timing`, `make
+scan-sim-top`, `make handoff-sim` and `make scan-defs` on it (all pass).
+The rest of `make signoff` has not run on it. Release 1.0 is not marked, and
 `signoff run --release` has not been recorded.
 
 ## Make targets
