@@ -451,12 +451,15 @@ Running memory BIST
 
 1. Check that ``BUSY`` and ``MBIST_BUSY`` are both 0, and write ``CTRL``
    with ``MBIST_START`` (0x100) over AHB-Lite or ``REG_ACCESS``.
-2. Poll ``STATUS`` (or the TAP's ``STATUS`` instruction) until
+2. If the write is answered ERROR (over ``REG_ACCESS``, ``ERROR`` set in
+   the next capture), memory BIST has not started, because a session runs
+   or the core is in reset. Wait until ``BUSY`` is 0 and go back to step 1.
+3. Poll ``STATUS`` (or the TAP's ``STATUS`` instruction) until
    ``MBIST_DONE`` is 1. March C- takes 5,120 core cycles, about 4.6 us.
-3. If ``MBIST_FAIL`` is 1, read ``MBIST_LOG0`` to ``MBIST_LOG5`` (0x0020 to
+4. If ``MBIST_FAIL`` is 1, read ``MBIST_LOG0`` to ``MBIST_LOG5`` (0x0020 to
    0x0034). Each holds the first failing read of its macro: the background,
    the read index and the row address.
-4. Write the maps and goldens again before the next session, since March C-
+5. Write the maps and goldens again before the next session, since March C-
    leaves every word holding its last background.
 
 

@@ -496,7 +496,8 @@ and ``MBIST_FAIL`` clear), provided that the copy shows neither ``BUSY`` nor
 ``MBIST_BUSY`` and no ``START`` override is in place. The copy follows the
 core again only after two snapshots taken after the core has answered the
 write, so a poll after either write never ends on the previous run's result.
-A later ``START`` starts its override again. For a ``START`` or
+A write that is answered ERROR loses its override with the answer. A later
+``START`` starts its override again. For a ``START`` or
 ``MBIST_START`` that is refused or ignored see Where requests meet.
 
 SRAM access
@@ -647,16 +648,16 @@ the two can only meet there, at the SRAMs and in the session control.
        ``START`` override until two snapshots after the write has been
        answered, and then the core's status with ``REFUSED`` set, so a poll
        until ``DONE`` or ``REFUSED`` is 1 ends on ``REFUSED``.
-   * - ``MBIST_START`` while a session or memory BIST runs
+   * - ``MBIST_START`` while a session runs
+     - Answered ERROR over AHB-Lite, and with ``DONE`` and ``ERROR`` set in
+       the ``REG_ACCESS`` capture. Nothing changes, and this holds in the
+       peak-power case too. A write that got the ``MBIST_START`` override,
+       because the ``hclk`` copy did not show the session yet, loses it with
+       the answer.
+   * - ``MBIST_START`` while memory BIST alone runs
      - Ignored and answered OKAY. The ``hclk`` copy of ``STATUS`` gets no
-       override when it already shows ``BUSY`` or ``MBIST_BUSY``, and keeps
-       following the core. While memory BIST runs, a poll then ends on the
-       result of that run. While a session runs without memory BIST, the
-       copy shows the last run's ``MBIST_DONE`` and ``MBIST_FAIL``, so check
-       that ``BUSY`` and ``MBIST_BUSY`` are both clear before you write
-       ``MBIST_START``. A session started from the TAP less than two
-       snapshots before the write may not show yet, and the write then gets
-       the override as if it had been taken.
+       override when it already shows ``MBIST_BUSY``, and keeps following
+       the core, so a poll ends on the result of the run under way.
    * - ``START`` and ``MBIST_START`` in one write
      - Handled as a ``START``, and bit 8 is ignored. Memory BIST runs only if
        ``WITH_MBIST`` is also set, as the peak-power case.

@@ -477,7 +477,8 @@ the project's own and is split evenly between the two sides.
 
 The scheduler refuses a session with more groups than the map SRAMs hold or
 with a group shorter than ``GROUP_MIN_CYCLES``, and a ``START`` while memory
-BIST alone runs. A ``START`` write shows a running session with no result in
+BIST alone runs. It answers an ``MBIST_START`` during a session with ERROR.
+A ``START`` write shows a running session with no result in
 the ``hclk`` copy of the status at once, and an ``MBIST_START`` write that
 the copy shows can be taken a running memory BIST, so a poll never returns
 the previous run's result.
@@ -922,7 +923,9 @@ You select a run with ``+test=NAME``.
        from the TAP runs, polled until ``DONE`` or ``REFUSED``
    * - ``collide``
      - AHB and TAP accesses to one register or SRAM word in the same cycle,
-       and accesses during a session
+       accesses during a session, with an ``MBIST_START`` from each port
+       answered ERROR, and an AHB-Lite ``MBIST_START`` right after a
+       ``START`` through the TAP
    * - ``reset_core``
      - a core reset alone during an AHB write and during a TAP access (with
        ``tck`` stopped), and an access in the first cycle after it

@@ -1448,7 +1448,11 @@ module lbist_top_tb;
     wait_outputs_started("session under accesses");
     fork
       begin
+        tap.access(1'b1, ADDR_CTRL, CTRL_MBIST_START, captured);
         tap.access(1'b0, map_address(0, 0, 0), 32'h0, captured);
+        if (captured[33:32] !== 2'b11) begin
+          fail($sformatf("REG_ACCESS MBIST_START during a session: DONE %0b, ERROR %0b, expected both set", captured[32], captured[33]));
+        end
         tap.access(1'b0, ADDR_ID, 32'h0, captured);
         if (!captured[33]) begin
           fail("REG_ACCESS read of a map word during a session: ERROR not set");
@@ -1472,7 +1476,10 @@ module lbist_top_tb;
         expect_error(1'b0, gold_address(0, 0, 0), "golden read during a session");
         expect_error(1'b1, gold_address(1, 0, 1), "golden write during a session");
         reg_write(ADDR_CTRL, CTRL_START);
-        reg_write(ADDR_CTRL, CTRL_MBIST_START);
+        ahb.write(ADDR_CTRL, CTRL_MBIST_START, error);
+        if (!error) begin
+          fail("AHB MBIST_START during a session answered OKAY, expected ERROR");
+        end
         repeat (20) begin
           reg_read(ADDR_STATUS, status);
           if (status[MBIST_BUSY]) begin
@@ -1487,6 +1494,29 @@ module lbist_top_tb;
     wait_outputs_done("session under accesses");
     wait_done("session under accesses", status);
     expect_pass(status, "session under accesses");
+
+    // Start a session through the TAP and send MBIST_START over AHB at once
+    // The hclk copy of STATUS still shows no session, so only the ERROR answer tells the host.
+    note("collide: MBIST_START over AHB right after a START through the TAP");
+    arm(case_groups);
+    tap.access(1'b1, ADDR_CTRL, CTRL_START, captured);
+    ahb.write(ADDR_CTRL, CTRL_MBIST_START, error);
+    if (!error) begin
+      fail("AHB MBIST_START right after a TAP START answered OKAY, expected ERROR");
+    end
+    repeat (20) begin
+      reg_read(ADDR_STATUS, status);
+      if (status[MBIST_BUSY] || status[MBIST_DONE]) begin
+        fail($sformatf("STATUS %08h after an MBIST_START answered ERROR", status));
+      end
+    end
+    tap.access(1'b0, ADDR_ID, 32'h0, captured);
+    if (captured[33:32] !== 2'b01) begin
+      fail($sformatf("REG_ACCESS START: DONE %0b, ERROR %0b", captured[32], captured[33]));
+    end
+    wait_outputs_done("session started through the TAP");
+    wait_done("session started through the TAP", status);
+    expect_pass(status, "session started through the TAP");
 
     // Send START and MBIST_START in one write
     note("collide: START and MBIST_START in one write");

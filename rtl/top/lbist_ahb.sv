@@ -230,6 +230,7 @@ module lbist_ahb
   // after two snapshots taken after the core answered it. An MBIST_START is shown as a running
   // memory BIST with no result in the same way, but only while the copy shows that it can be
   // taken: an ignored one must not show MBIST_BUSY, and it must not cut a START's override short.
+  // A write that the core answers with ERROR ends either override at once.
   assign start_write = request && phase_write && (phase_word == WORD_CTRL) && ahb_hwdata[0];
   assign mbist_start_write = request && phase_write && (phase_word == WORD_CTRL) && !ahb_hwdata[0] && ahb_hwdata[8]
     && !status_copy[0] && !status_copy[4] && (start_state == START_NONE || start_mbist);

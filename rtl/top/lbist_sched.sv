@@ -152,6 +152,7 @@ module lbist_sched
   logic [1:0]  sram_wait;
   logic        table_bus_issued;
   logic        mbist_request;
+  logic        mbist_refused;
 
   // Table read port
   logic                            table_request;
@@ -357,6 +358,12 @@ module lbist_sched
             table_bus_issued <= 1'b0;
           end else if (hit_ctrl && access_write && access_wdata[0] && !busy_flag && !mbist_busy) begin
             bus_state <= BUS_CHECK;
+          end else if (mbist_refused) begin
+            bus_state <= BUS_RESPOND;
+            ahb_bus_done <= !access_tap;
+            tap_bus_done <= access_tap;
+            bus_error <= 1'b1;
+            bus_rdata <= 32'h0;
           end else begin
             bus_state <= BUS_RESPOND;
             ahb_bus_done <= !access_tap;
@@ -495,6 +502,9 @@ module lbist_sched
 
   // Start MBIST on its own, or with group 0 of the peak-power case
   assign mbist_request = (bus_state == BUS_EXECUTE) && access_write && hit_ctrl && !access_wdata[0] && access_wdata[8] && !busy_flag && !mbist_busy;
+
+  // Answer an MBIST_START during a session with ERROR, so that its poll cannot end on an older result
+  assign mbist_refused = (bus_state == BUS_EXECUTE) && access_write && hit_ctrl && !access_wdata[0] && access_wdata[8] && busy_flag;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin

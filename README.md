@@ -234,14 +234,11 @@ Open:
   is optimistic, by up to 25.4 ps at SS and 11.1 ps at FF at the cluster
   outputs of run top-route-9; paths between the levels are judged flat
   (*Integration notes*, Timing views).
-- Weaknesses of the RTL, stated in *Interface* and not changed: an
-  `MBIST_START` written while a session runs without memory BIST is ignored,
-  and a poll then ends on the last memory BIST result (check `BUSY` and
-  `MBIST_BUSY` first); an `MBIST_START` written less than two snapshots
-  after a session was started from the TAP gets the `hclk` override as if
-  it had been taken; the TAP's STATUS copy has no
-  override for `START` or `MBIST_START` and lags the core by about 7 `tck`
-  cycles (worked out, not simulated); three TAP registers (the falling-edge
+- Weaknesses of the RTL, stated in *Interface* and not changed: the TAP's
+  STATUS copy has no override for `START` or `MBIST_START` and lags the
+  core by about 7 `tck` cycles (worked out, not simulated); an
+  `MBIST_START` while memory BIST alone runs is ignored and answered OKAY,
+  so its poll ends on the run under way; three TAP registers (the falling-edge
   `tdo` register, and the `trst_n` flag and `tdo_en` register, which
   `trst_n` reaches asynchronously) are on no scan chain.
 - The `march_tap` run's check of a `STATUS` read pipelined behind an
