@@ -41,6 +41,10 @@ answered with a better test where a port can show it.
      - 25 of 30 (3 proved equal)
      - 19 of 20 (2 proved equal)
      - 670 s at 4 jobs
+   * - top, f7f4efe (``MBIST_START`` answered ERROR during a session)
+     - 24 of 30 (3 proved equal)
+     - 19 of 20 (2 proved equal)
+     - 753 s at 4 jobs
 
 Survivors and their answers, as the tool printed them::
 
@@ -339,3 +343,33 @@ patience raised from 6 to 20 for one run (``--only mutants -j 4``, on the
 RTL of commit 1f150dd, 661 s), the verdict and the six survivors were the
 same (``fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved
 equivalent)``), so the patience stays at 6.
+
+Top survivors at commit f7f4efe
+-------------------------------
+
+The scheduler's new response branch for an ``MBIST_START`` during a session
+added mutation sites, so the draw moved by one number after its first
+mutant (``signoff run signoff/lbist_top.toml --only coverage,mutants -j 4``,
+753 s)::
+
+    OPEN  mutants      1 of 2 items passed, 753 s
+            fail all: 80 % (at least 85), 24 of 30 caught (3 others proved equivalent)
+            note: survivor 2 (all): rtl/top/lbist_sched.sv:361: bit 29 of a constant inverted in 'end else if (mbist_refused) begin', in the logic of u_sched.bus_rdata (Yosys's $mux, pin B, bit 29 of 32)
+            note: survivor 3 (all): rtl/tile/lbist_tile_seq.sv:312: u_tile4.u_seq.rst_n stuck at 1 as the condition of 'if (!rst_n) begin', in the logic of u_tile4.u_seq.sig_data
+            note: survivor 14 (all): rtl/common/lbist_clock_gate.sv:19: u_tile0.u_misr.g_slice[0].g_gate[0].u_gate.clk stuck at 1 in 'clk & enable_latched', in the logic of u_tile3.u_map.g_shadow[34].u_gate.gated_clk
+            note: survivor 26 (all): rtl/tile/lbist_tile_seq.sv:311: u_tile6.u_seq.beats_left[3] stuck at 1 (Yosys's $dff, pin Q, bit 3 of 4)
+            note: survivor 27 (all): rtl/tile/lbist_tile_map.sv:135: bit 7 of a constant inverted in 'group_bits <= '0;', in the logic of u_tile4.u_map.g_enable[7].group_bits (Yosys's $mux, pin B, bit 7 of 32)
+            note: survivor 31 (all): rtl/top/lbist_sched.sv:875: bit 3 of the value after 'if (stream_countdown == 4'd0) begin' stuck at 0, in the logic of u_sched.stream_step (Yosys's $mux, pin Y, bit 3 of 5)
+            note: survivor 101 (control): rtl/top/lbist_sched.sv:723: u_sched.first_ready inverted as the condition of 'if (first_ready) begin', in the logic of u_sched.stream_delay
+
+Survivors 3, 14, 26, 27, 31 and 101 are the earlier 2, 14, 25, 26, 30 and
+101, with the same reading as above. Survivor 2 is new. It sets bit 29 of
+the read data that the scheduler returns with the ERROR answer to an
+``MBIST_START`` during a session. No port shows read data with an ERROR
+answer: the AHB-Lite slave leaves ``ahb_hrdata`` unchanged when the response
+carries an error, and the TAP replaces its last read data only after a read
+that was answered without one. The mutant therefore changes no top output
+under any input, and no top test can catch it. The top's check is now two
+short of its bar (26 of 30 needed), and its row in ``signoff/pending``
+states the new count. The design, the draw and the top bench were left as
+they are.
