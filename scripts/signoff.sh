@@ -38,7 +38,8 @@ step top-final make top-final
 wait "$tile_signoff"
 
 # The top's sign-off, with the hand-off views and the own checks on the flow's results beside it
-step signoff-top signoff run signoff/lbist_top.toml -j 8 &
+# After a new layout, SIGNOFF_TOP_FLAGS=--record renews the figures in runs/signoff.csv.
+step signoff-top signoff run signoff/lbist_top.toml -j 8 ${SIGNOFF_TOP_FLAGS:-} &
 top_signoff=$!
 for name in handoff scan-sim-tile scan-sim-top scan-defs handoff-sim xcheck; do
   step "$name" make "$name"

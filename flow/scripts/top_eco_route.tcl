@@ -126,24 +126,32 @@ proc eco_finish {tag report output} {
   append_env_var args DISABLE_VIA_GEN -disable_via_gen 0
   append_env_var args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
   append_env_var args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  # The router names the pins without an access point only in its log, so the log is kept
   set attempt 1
-  while {[catch {detailed_route {*}$args} message]} {
-    if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+  while {[catch {tee -variable route_log [list detailed_route {*}$args]} message]} {
+    set pins [lsort -unique [lmap {line pin} [regexp -all -inline {Pin (\S+) does not have access point} \
+      "$message\n$route_log"] { set pin }]]
+    if {$attempt >= 4 || ![llength $pins]} {
       error "$tag: detailed route failed: $message"
     }
-    set split [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} [string range $pin_name 0 [expr {$split - 1}]]]]
+    set nets {}
+    foreach pin_name $pins {
+      set split [string last / $pin_name]
+      set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} [string range $pin_name 0 [expr {$split - 1}]]]]
+      }
+      if {$inst eq "NULL"} {
+        error "$tag: no instance for $pin_name"
+      }
+      set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+      puts $report "  detailed route attempt $attempt: no access point at $pin_name; net [$net getName] rerouted"
+      puts "$tag: no access point at $pin_name, rerouting [$net getName]"
+      lappend nets [$net getName]
     }
-    if {$inst eq "NULL"} {
-      error "$tag: no instance for $pin_name"
-    }
-    set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
-    puts $report "  detailed route attempt $attempt: no access point at $pin_name; net [$net getName] rerouted"
-    puts "$tag: no access point at $pin_name, rerouting [$net getName]"
+    flush $report
     global_route -start_incremental
-    eco_destroy_wires [list [$net getName]]
+    eco_destroy_wires $nets
     global_route -end_incremental
     incr attempt
   }
