@@ -301,3 +301,14 @@ Runs
      - 0 router markers
      - 4,282.9
      - top_eco_7.rst
+   * - top-route-10
+     - top
+     - f7f4efe, 24d010b
+     - routed (0 violations); ECO round 1 stopped on DRT-1231, started again, not finished in the session
+     - 0.0 (global route, SS; a borrowing lockup latch)
+     - 0
+     - +20.7 (SS), +2.6 (FF), global route
+     - 0 (route check)
+     - 0 (detailed route)
+     - not measured
+     - top_route_10.rst

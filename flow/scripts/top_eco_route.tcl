@@ -13,8 +13,8 @@
 # cell, and holds every present cell in place. eco_finish frees the resized cells, which may have
 # grown into their neighbours, legalises the new and resized cells only, takes the wires off every
 # net whose terminals changed or whose cells were added, resized or moved, routes them globally and
-# in detail with the flow's own arguments, takes the wires off a net whose pin the router finds
-# without an access point (DRT-1231) and routes again, repairs antennas as the flow's detailed
+# in detail with the flow's own arguments, lists the nets whose pins the router finds without an
+# access point (DRT-1231) for the next attempt of the round, repairs antennas as the flow's detailed
 # route does, stops on any marker left, fills and writes the database (output).
 
 source flow/scripts/name_check.tcl
@@ -51,6 +51,21 @@ proc eco_begin {} {
       $inst setPlacementStatus LOCKED
     }
   }
+}
+
+# Nets whose pins the router found without an access point in an earlier attempt of this round
+proc eco_access_file {} {
+  return $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).access
+}
+
+proc eco_access_nets {} {
+  if {![file exists [eco_access_file]]} {
+    return {}
+  }
+  set channel [open [eco_access_file]]
+  set names [lsort -unique [split [string trim [read $channel]] \n]]
+  close $channel
+  return $names
 }
 
 proc eco_destroy_wires {names} {
@@ -112,7 +127,11 @@ proc eco_finish {tag report output} {
   puts "$tag:$line"
   flush $report
 
-  eco_destroy_wires [dict keys $touched]
+  set access_nets [eco_access_nets]
+  if {[llength $access_nets]} {
+    puts $report "  nets without an access point in an earlier attempt, rerouted: [join $access_nets {, }]"
+  }
+  eco_destroy_wires [concat [dict keys $touched] $access_nets]
   global_route -end_incremental
 
   # The flow's own detailed route arguments (its detail_route.tcl)
@@ -126,15 +145,17 @@ proc eco_finish {tag report output} {
   append_env_var args DISABLE_VIA_GEN -disable_via_gen 0
   append_env_var args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
   append_env_var args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-  # The router names the pins without an access point only in its log, so the log is kept
-  set attempt 1
-  while {[catch {tee -variable route_log [list detailed_route {*}$args]} message]} {
+  # The router names the pins without an access point only in its log, so the log is kept. A second
+  # detailed route in the same session stalled (run top-route-10: 776 markers through 64 passes), so
+  # the nets of those pins are written out, the round fails, and the stage runs the round again with
+  # their wires taken off as well (eco_access_nets).
+  if {[catch {tee -variable route_log [list detailed_route {*}$args]} message]} {
     set pins [lsort -unique [lmap {line pin} [regexp -all -inline {Pin (\S+) does not have access point} \
       "$message\n$route_log"] { set pin }]]
-    if {$attempt >= 4 || ![llength $pins]} {
+    if {![llength $pins]} {
       error "$tag: detailed route failed: $message"
     }
-    set nets {}
+    set channel [open [eco_access_file] a]
     foreach pin_name $pins {
       set split [string last / $pin_name]
       set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
@@ -145,15 +166,12 @@ proc eco_finish {tag report output} {
         error "$tag: no instance for $pin_name"
       }
       set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
-      puts $report "  detailed route attempt $attempt: no access point at $pin_name; net [$net getName] rerouted"
-      puts "$tag: no access point at $pin_name, rerouting [$net getName]"
-      lappend nets [$net getName]
+      puts $channel [$net getName]
+      puts $report "  detailed route: no access point at $pin_name; net [$net getName] rerouted in the next attempt"
     }
+    close $channel
     flush $report
-    global_route -start_incremental
-    eco_destroy_wires $nets
-    global_route -end_incremental
-    incr attempt
+    error "$tag: detailed route failed: [llength $pins] pins without an access point, nets listed in [eco_access_file]"
   }
 
   # Antenna repair after routing, as the flow's own detailed route does it

@@ -27,7 +27,21 @@ outline goal that the limits gained at RTL freeze (run tile-route-2,
 rebuilt from an empty folder in run top-route-9 and signed off again
 there).
 
-The top on the present RTL is run top-route-9 (`runs/top_route_9.rst`):
+The present RTL (commit f7f4efe, where the scheduler answers an
+`MBIST_START` during a session with ERROR) has no finished layout. Run
+top-route-10 (`runs/top_route_10.rst`) took it from synthesis through
+detailed route with 0 violations and overflow 0 at global route, but its
+ECO stage did not finish in the session: the first round's column choice
+found no setting that meets every margin (predicted -7.8 ps, against -0.8
+ps on top-route-9), so the end columns' cluster inputs are expected to miss
+the +5 ps hold aim at FF, and its incremental route stopped on two pins
+without an access point. A second detailed route in the same session
+stalled at 776 markers, so the stage now runs such a round again with
+those pins' nets rerouted as well. The ECO stage is not complete, and no
+sign-off has run on this RTL's layout.
+
+The layouts below are of the RTL of commit aac7162, before f7f4efe. Run
+top-route-9 (`runs/top_route_9.rst`):
 `make signoff` on commit aac7162 from synthesis to GDS, with no router
 markers after detailed route and both ECO rounds. Its full `signoff run
 signoff/lbist_top.toml` (9,581 s at `-j 8`) gave SIGNOFF FAIL with 27
@@ -42,8 +56,8 @@ checks passed:
   top-eco-6's figures, and the next full run on a final layout must renew
   them with `--record`;
 - open on the two rows of `signoff/pending`: the cluster ports' buffers (a
-  `tool:` row, tried again with signoff 1.6d) and the mutation bar, one
-  short.
+  `tool:` row, tried again with signoff 1.6d) and the mutation bar, then
+  one short.
 
 Flat timing across the levels fails on that layout: hold at FF is -2.1 ps
 in lbist, mbist and tap and -5.2 ps in shift and capture, at 100 cluster
@@ -92,11 +106,16 @@ the first `tck` edge after `trst_n` and `tdo_en` was high for half a cycle
 after `trst_n` with `tck` stopped (`reset_tap`); and a refused `REG_ACCESS`
 lost its `ERROR` when the access in flight completed (`groups85`). Run
 top-route-9 is the first layout of the mended RTL; the tile does not change.
+Commit f7f4efe then made the scheduler answer an `MBIST_START` during a
+session with ERROR on both ports, where it had been answered OKAY with the
+previous memory BIST result left standing (`collide`, whose new phases fail
+with three mismatches on the RTL before it).
 
 ## Targets and measured results
 
-The top's rows are from run top-route-9 (commit aac7162, the mended RTL)
-unless another run is named.
+The top's rows are from run top-route-9 (commit aac7162, the mended RTL
+before the `MBIST_START` answer of f7f4efe) unless another run is named.
+The present RTL's layout, run top-route-10, has no finished ECO stage.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -118,9 +137,9 @@ unless another run is named.
 | static IR drop at the top | at most 2.0% at the workload's power | 1.87% (13.1 mV) | sign-off, top-route-9 |
 | throughput | at most 1 idle cycle at a switch, none elsewhere | 0 and 0 (tile and top benches) | bench runs, 6dec01d |
 | phase command | at most 7 cycles, equal in all tiles | 6 (tile part measured as 4); equal, checked every cycle in the top bench | bench runs, 6dec01d |
-| coverage | 90% of lines and branches | tile 100% and 100%; top 98.04% and 95.20% on the mended RTL | tile: top-route-4 sign-off; top: top-route-9 sign-off |
-| mutants | 26 of 30 and 14 of 20 | tile 30 of 30 and 19 of 20; **top 25 of 30** and 19 of 20 (the same five survivors on the mended RTL) | runs/mutants.rst; top-route-9 sign-off |
-| no unknown control output after reset | none | none in 7,029 samples (Icarus, RTL) | `make xcheck` |
+| coverage | 90% of lines and branches | tile 100% and 100%; top 98.05% and 95.21% | tile: top-route-4 sign-off; top: `--only coverage,mutants` on f7f4efe |
+| mutants | 26 of 30 and 14 of 20 | tile 30 of 30 and 19 of 20; **top 24 of 30** and 19 of 20 (the five earlier survivors and one in the new ERROR answer's read data, which no port shows) | runs/mutants.rst; `--only coverage,mutants` on f7f4efe (753 s at `-j 4`) |
+| no unknown control output after reset | none | none in 7,029 samples (Icarus, RTL) | `make xcheck`, f7f4efe |
 
 The run records are in `runs/` (`runs/index.rst` has the table of runs).
 Figures from placed databases use placement parasitics, and the SRAM and
@@ -199,6 +218,14 @@ Closed:
   xcheck`, passes on the RTL of aac7162).
 
 Open:
+- The present RTL (f7f4efe) has no finished layout. Run top-route-10
+  reached a routed database with 0 violations; its ECO stage stopped twice
+  in the first round's detailed route (pins without an access point, then
+  a retry in the same session that stalled at 776 markers), and it has not
+  been run to its end. Its first round predicted the end
+  columns 5.4 to 7.8 ps short of their hold margins, the cluster inputs of
+  columns 0 and 3 among them, which no later step can mend because the
+  cluster port nets are held (`runs/top_route_10.rst`).
 - The top is not signed off. `signoff run signoff/lbist_top.toml` on run
   top-route-9 gave SIGNOFF FAIL: the record's count of endpoints under
   exceptions (1,812 against 1,790 recorded on run top-eco-6, not yet
@@ -207,10 +234,12 @@ Open:
     boundary buffers, which the check does not take as a port's buffer. This
     is a `tool:` row, tried again with signoff 1.6d, and `make
     check-cluster-ports` stands in (13,320 of 13,320 on top-route-9);
-  - its mutation bar (25 of 30; `runs/mutants.rst` shows four survivors
-    equivalent at the top's ports and caught by the tile bench, and the
-    fifth moving only a disabled macro's address pins; more patience did
-    not let the command's set-aside analysis of it finish).
+  - its mutation bar (24 of 30 on the RTL of f7f4efe; `runs/mutants.rst`
+    shows four survivors equivalent at the top's ports and caught by the
+    tile bench, one that changes only read data returned with an ERROR
+    answer, which no port shows, and one moving only a disabled macro's
+    address pins; more patience did not let the command's set-aside
+    analysis of that one finish).
 - Flat timing misses hold at FF on run top-route-9 by up to 5.2 ps (shift
   and capture) and 2.1 ps (lbist, mbist, tap), at the cluster inputs of
   the end column's tiles `u_tile0` and `u_tile4`. Sign-off's hold there is
@@ -272,7 +301,9 @@ about 28 minutes beside a top sign-off run, on a clean clone of a2d0a4a in
 and the release run, on a clean clone of 7bec064 in 47 minutes at the
 lowest priority beside the release run's tile build, and on a clean clone of
 499b174, the mended top RTL with its bench, in 27 minutes at the lowest
-priority beside the top build of run top-route-9). It regenerates the model's vectors and compares them
+priority beside the top build of run top-route-9, and on a clean clone of
+c9be5c6, the `MBIST_START` answer with its bench, in 28 minutes at the
+lowest priority beside the top build of run top-route-10). It regenerates the model's vectors and compares them
 with the committed ones, runs `signoff run --only lock,design,bench`,
 `--only coverage` and `--only mutants` at both levels, the tile flow through
 detailed placement (which fails on an unconstrained endpoint, a constraint
@@ -347,8 +378,20 @@ through the ECO and final stages again on a copy of top-route-9's build
 folder (`make top-final`, 06:55 to 08:56 UTC), then `signoff run --only
 parasitics,slack,electrical` (410 s), `make flat-timing`, `make
 scan-sim-top`, `make handoff-sim` and `make scan-defs` on it (all pass).
-The rest of `make signoff` has not run on it. Release 1.0 is not marked, and
-`signoff run --release` has not been recorded.
+The rest of `make signoff` has not run on it.
+
+Run top-route-10 (`runs/top_route_10.rst`, commit f7f4efe, `make
+top-final` from 10:47 UTC on 26 December) reached its routed database at
+12:46 UTC (synthesis to the route check in 67 minutes, detailed route in
+52). Its ECO stage stopped on DRT-1231 and, started again on commit
+24d010b, on a retry that stalled at 776 markers. The stage as committed
+now runs a failing round again with the listed nets rerouted; that has not
+yet run through the stage. A later `make signoff` keeps the routed database
+and begins with the ECO stage. Pass `SIGNOFF_TOP_FLAGS=--record`
+to renew `runs/signoff.csv` on that layout.
+
+Release 1.0 is not marked, and `signoff run --release` has not been
+recorded.
 
 ## Make targets
 
