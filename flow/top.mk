@@ -179,12 +179,12 @@ top_eco_extract = $(TOP_ROUTE_ORFS) run RUN_SCRIPT=flow/scripts/top_eco_extract.
 top_eco_round_once = $(TOP_ROUTE_ORFS) run RUN_SCRIPT=flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=top_eco$(1) \
   ECO_ROUND=$(1) ECO_INPUT=$(2) ECO_SPEF=$(3) ECO_OUTPUT=$(4) ECO_TABLES=$(TOP_ECO_TABLES)$(1)
 # A round whose detailed route finds pins without an access point lists their nets and fails; it
-# runs again with those nets' wires taken off too, at most three times, while the list grows.
+# runs again with those nets' wires taken off too, at most five times, while the list grows.
 top_eco_round = rm -f $(TOP_RESULTS)/$(4).access && listed=0 && \
-  for attempt in 1 2 3; do \
+  for attempt in 1 2 3 4 5; do \
     if $(call top_eco_round_once,$(1),$(2),$(3),$(4)); then break; fi; \
     count=$$({ sort -u $(TOP_RESULTS)/$(4).access 2> /dev/null || true; } | wc -l); \
-    if [ $$attempt = 3 ] || [ $$count -le $$listed ]; then echo "top eco: round $(1) failed"; exit 1; fi; \
+    if [ $$attempt = 5 ] || [ $$count -le $$listed ]; then echo "top eco: round $(1) failed"; exit 1; fi; \
     listed=$$count; \
     echo "top eco: round $(1) again, with the wires of $$count nets without an access point taken off"; \
   done

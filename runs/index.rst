@@ -304,7 +304,7 @@ Runs
    * - top-route-10
      - top
      - f7f4efe, 24d010b
-     - routed (0 violations); ECO round 1 stopped on DRT-1231, started again, not finished in the session
+     - routed (0 violations); ECO round 1 stopped on DRT-1231, then on a same-session retry at 776 markers; ECO not run to its end
      - 0.0 (global route, SS; a borrowing lockup latch)
      - 0
      - +20.7 (SS), +2.6 (FF), global route

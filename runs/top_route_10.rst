@@ -98,12 +98,35 @@ nothing::
     [INFO DRT-0199]   Number of violations = 776.
     Error: top_eco.tcl, 236 eco1: detailed route left 776 markers
 
-The markers were spread over the centre block (580 metal spacing, 100 cut
+The markers were spread along the strip (580 metal spacing, 100 cut
 spacing, 57 shorts, 39 end-of-line), on clock, supply and signal nets
 alike. A detailed route after a failed one in the same session is
 therefore not used. The round now writes the nets of the pins without an
 access point to a list and fails, and the stage runs the round again from
 its input, with those nets' wires taken off together with the ones the
-round changes (at most three attempts, while the list grows). The round's
+round changes (at most five attempts, while the list grows). The round's
 edits repeat exactly at the fixed thread count, so the nets have the same
 names in the next attempt.
+
+That second attempt was tried by hand, round 1 alone, with the two nets
+listed in advance. Both nets were rerouted, and the route went further than
+either earlier attempt::
+
+    [INFO DRT-0199]   Number of violations = 3029.
+    [INFO DRT-0199]   Number of violations = 777.
+    [INFO DRT-0199]   Number of violations = 762.
+    [INFO DRT-0199]   Number of violations = 13.
+    [ERROR DRT-1231] Pin u_sched/g_table\[29\].stored\[1\]$_DFF_P_/D does not have access point
+
+A third net then failed in the same way, again a table register of the
+scheduler that the round had not touched. The stage would now run the round
+a third time with three nets listed. Each attempt of round 1 takes about 45
+minutes, so the stage allows five attempts. The trial was stopped there, and
+neither round 1 nor round 2 has written its database on this run.
+
+Not run
+-------
+
+The ECO stage to its end, the final stage and GDS, sign-off, flat timing,
+the hand-off views, the netlist simulations and the layout checks. The
+column margins above are the choice's predictions, not measured figures.

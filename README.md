@@ -31,7 +31,7 @@ The present RTL (commit f7f4efe, where the scheduler answers an
 `MBIST_START` during a session with ERROR) has no finished layout. Run
 top-route-10 (`runs/top_route_10.rst`) took it from synthesis through
 detailed route with 0 violations and overflow 0 at global route, but its
-ECO stage did not finish in the session: the first round's column choice
+ECO stage has not been run to its end. The first round's column choice
 found no setting that meets every margin (predicted -7.8 ps, against -0.8
 ps on top-route-9), so the end columns' cluster inputs are expected to miss
 the +5 ps hold aim at FF, and its incremental route stopped on two pins
@@ -222,7 +222,10 @@ Open:
   reached a routed database with 0 violations; its ECO stage stopped twice
   in the first round's detailed route (pins without an access point, then
   a retry in the same session that stalled at 776 markers), and it has not
-  been run to its end. Its first round predicted the end
+  been run to its end. The stage now runs such a round again with the
+  listed nets rerouted (at most five attempts); tried by hand with two nets
+  listed, round 1's route reached 13 violations and then stopped on a third
+  table register's pin, so more than two attempts are needed. Its first round predicted the end
   columns 5.4 to 7.8 ps short of their hold margins, the cluster inputs of
   columns 0 and 3 among them, which no later step can mend because the
   cluster port nets are held (`runs/top_route_10.rst`).
