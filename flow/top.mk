@@ -177,17 +177,19 @@ $(eval $(call top_stamp,eco,$(TOP_ECO_INPUTS),$(TOP_STAMPS)/route.sha))
 top_eco_extract = $(TOP_ROUTE_ORFS) run RUN_SCRIPT=flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=$(1) \
   ECO_EXTRACT_ODB=$(TOP_RESULTS)/$(2) ECO_EXTRACT_SPEF=$(TOP_RESULTS)/$(3) $(4)
 top_eco_round_once = $(TOP_ROUTE_ORFS) run RUN_SCRIPT=flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=top_eco$(1) \
-  ECO_ROUND=$(1) ECO_INPUT=$(2) ECO_SPEF=$(3) ECO_OUTPUT=$(4) ECO_TABLES=$(TOP_ECO_TABLES)$(1)
-# A round whose detailed route finds pins without an access point lists their nets and fails; it
-# runs again with those nets' wires taken off too, at most five times, while the list grows.
-top_eco_round = rm -f $(TOP_RESULTS)/$(4).access && listed=0 && \
-  for attempt in 1 2 3 4 5; do \
-    if $(call top_eco_round_once,$(1),$(2),$(3),$(4)); then break; fi; \
-    count=$$({ sort -u $(TOP_RESULTS)/$(4).access 2> /dev/null || true; } | wc -l); \
-    if [ $$attempt = 5 ] || [ $$count -le $$listed ]; then echo "top eco: round $(1) failed"; exit 1; fi; \
-    listed=$$count; \
-    echo "top eco: round $(1) again, with the wires of $$count nets without an access point taken off"; \
-  done
+  ECO_ROUND=$(1) ECO_INPUT=$(2) ECO_SPEF=$(3) ECO_OUTPUT=$(4) ECO_TABLES=$(TOP_ECO_TABLES)$(1) ECO_REROUTE_ALL=$(5)
+# Round 1 moves every column's clock and adds cells along the whole strip, and its incremental
+# detailed route stopped on pins without an access point (DRT-1231) three times on run
+# top-route-10, so it routes every wire again from the guides (ECO_REROUTE_ALL). Round 2 routes
+# only what it changed; if its route finds pins without an access point, it lists their nets and
+# fails, and runs once more from its input with every wire routed again from the guides.
+top_eco_round = rm -f $(TOP_RESULTS)/$(4).access && \
+  if [ $(1) = 1 ]; then $(call top_eco_round_once,$(1),$(2),$(3),$(4),1); \
+  elif ! $(call top_eco_round_once,$(1),$(2),$(3),$(4),0); then \
+    if [ ! -s $(TOP_RESULTS)/$(4).access ]; then echo "top eco: round $(1) failed"; exit 1; fi; \
+    echo "top eco: round $(1) again, every wire routed again from the guides"; \
+    $(call top_eco_round_once,$(1),$(2),$(3),$(4),1); \
+  fi
 top_eco_measure = rm -rf $(3) && mkdir -p $(3) && pids= && \
   for mode in $(TOP_ECO_MODES); do for corner in slow fast; do \
     $(TOP_ROUTE_ORFS) run RUN_SCRIPT=flow/scripts/top_eco_measure.tcl RUN_LOG_NAME_STEM=top_eco_measure_$(notdir $(3))_$${mode}_$$corner \

@@ -133,6 +133,23 @@ proc eco_finish {tag report output} {
   }
   eco_destroy_wires [concat [dict keys $touched] $access_nets]
   global_route -end_incremental
+  # ECO_REROUTE_ALL=1: the wires of every signal and clock net come off after the global route, so
+  # that the detailed route starts from the guides alone, as the route stage's own does. On run
+  # top-route-10 the incremental route of round 1 stopped on DRT-1231 at pins of nets that the
+  # round had not touched, three times, 24 to 40 minutes in, each time at another pin; a route
+  # from the guides computes every pin's access anew and took about as long as one incremental
+  # attempt (runs/top_route_10.rst).
+  if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL) == 1} {
+    set all {}
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        lappend all [$net getName]
+      }
+    }
+    eco_destroy_wires $all
+    puts $report "  every wire taken off before the detailed route: [llength $all] nets"
+    flush $report
+  }
 
   # The flow's own detailed route arguments (its detail_route.tcl)
   set drc $::env(REPORTS_DIR)/5_${tag}_drc.rpt
