@@ -160,8 +160,11 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final.sha $(TOP_RESULTS)/5_eco.odb
 # The scripted ECO stage on the routed database, with its own databases and report, in two rounds
 # (flow/scripts/top_eco.tcl): round 1 moves the tile columns against the top's registers and
 # repairs slew, setup and hold in one route (5_route_routed.odb to 5_eco1.odb); round 2 repairs
-# setup and hold again on round 1's extracted wires (5_eco1.odb to 5_eco.odb), and writes its input
-# unchanged when nothing lies under its aims. The final stage takes the result as 5_route.odb.
+# setup and hold again on round 1's extracted wires (5_eco1.odb to 5_eco2.odb), and writes its
+# input unchanged when nothing lies under its aims. A round that routed every wire (round 1 always,
+# a later one as its last attempt) is followed by another on its extraction, up to round 4; a
+# fourth that routed every wire is reported and kept. The last round's database is 5_eco.odb, and
+# the final stage takes it as 5_route.odb.
 # Each extraction runs in a session of its own (top_eco_extract.tcl).
 # Before each round, the tile columns and the hold endpoints are timed in every mode at SS and FF,
 # one session each and ten at once (top_eco_measure.tcl): round 1 chooses the columns from those
@@ -180,15 +183,25 @@ top_eco_round_once = $(TOP_ROUTE_ORFS) run RUN_SCRIPT=flow/scripts/top_eco.tcl R
   ECO_ROUND=$(1) ECO_INPUT=$(2) ECO_SPEF=$(3) ECO_OUTPUT=$(4) ECO_TABLES=$(TOP_ECO_TABLES)$(1) ECO_REROUTE_ALL=$(5)
 # Round 1 moves every column's clock and adds cells along the whole strip, and its incremental
 # detailed route stopped on pins without an access point (DRT-1231) three times on run
-# top-route-10, so it routes every wire again from the guides (ECO_REROUTE_ALL). Round 2 routes
-# only what it changed; if its route finds pins without an access point, it lists their nets and
-# fails, and runs once more from its input with every wire routed again from the guides.
-top_eco_round = rm -f $(TOP_RESULTS)/$(4).access && \
-  if [ $(1) = 1 ]; then $(call top_eco_round_once,$(1),$(2),$(3),$(4),1); \
+# top-route-10, so it routes every wire again from the guides (ECO_REROUTE_ALL=1). A later round
+# routes only what it changed. If that route finds pins without an access point, the round lists
+# their nets and fails, and runs once more from its input with those nets' wires taken off too; if
+# that fails as well, it runs with every wire routed again from the guides. Such a round changed
+# every wire after its own timing was read (run top-route-10: hold at SS moved from its aim to
+# -12.9 ps in flat timing), so another round follows it (top-eco below).
+# Arguments: round, input, its parasitics, output. Writes $(TOP_RESULTS)/$(4).full after a route
+# of every wire.
+top_eco_round = rm -f $(TOP_RESULTS)/$(4).access $(TOP_RESULTS)/$(4).full && \
+  if [ $(1) = 1 ]; then \
+    $(call top_eco_round_once,$(1),$(2),$(3),$(4),1) && touch $(TOP_RESULTS)/$(4).full; \
   elif ! $(call top_eco_round_once,$(1),$(2),$(3),$(4),0); then \
     if [ ! -s $(TOP_RESULTS)/$(4).access ]; then echo "top eco: round $(1) failed"; exit 1; fi; \
-    echo "top eco: round $(1) again, every wire routed again from the guides"; \
-    $(call top_eco_round_once,$(1),$(2),$(3),$(4),1); \
+    echo "top eco: round $(1) again, with the wires of the listed nets taken off"; \
+    if ! $(call top_eco_round_once,$(1),$(2),$(3),$(4),0); then \
+      if [ ! -s $(TOP_RESULTS)/$(4).access ]; then echo "top eco: round $(1) failed"; exit 1; fi; \
+      echo "top eco: round $(1) again, every wire routed again from the guides"; \
+      $(call top_eco_round_once,$(1),$(2),$(3),$(4),1) && touch $(TOP_RESULTS)/$(4).full; \
+    fi; \
   fi
 top_eco_measure = rm -rf $(3) && mkdir -p $(3) && pids= && \
   for mode in $(TOP_ECO_MODES); do for corner in slow fast; do \
@@ -202,13 +215,18 @@ top_eco_measure = rm -rf $(3) && mkdir -p $(3) && pids= && \
 top-eco: $(TOP_RESULTS)/5_eco.odb
 
 $(TOP_RESULTS)/5_eco.odb: $(TOP_STAMPS)/eco.sha $(TOP_RESULTS)/5_route_routed.odb
-	rm -f $@ $(TOP_RESULTS)/5_eco1.odb $(TOP_REPORTS)/top_eco.rpt
+	rm -f $@ $(TOP_RESULTS)/5_eco[1-9].* $(TOP_REPORTS)/top_eco.rpt
 	$(call top_eco_extract,top_eco_extract,5_route_routed.odb,5_route_routed.spef)
 	$(call top_eco_measure,5_route_routed.odb,5_route_routed.spef,$(TOP_ECO_TABLES)1)
 	$(call top_eco_round,1,5_route_routed.odb,5_route_routed.spef,5_eco1.odb)
-	$(call top_eco_extract,top_eco_extract1,5_eco1.odb,5_eco1.spef,ECO_EXTRACT_REPORT=$(TOP_REPORTS)/top_eco.rpt ECO_EXTRACT_LABEL=round1)
-	$(call top_eco_measure,5_eco1.odb,5_eco1.spef,$(TOP_ECO_TABLES)2)
-	$(call top_eco_round,2,5_eco1.odb,5_eco1.spef,5_eco.odb)
+	round=1; while [ -f $(TOP_RESULTS)/5_eco$$round.odb.full ] && [ $$round -lt 4 ]; do \
+	  last=$$round; round=$$((round + 1)); \
+	  $(call top_eco_extract,top_eco_extract$$last,5_eco$$last.odb,5_eco$$last.spef,ECO_EXTRACT_REPORT=$(TOP_REPORTS)/top_eco.rpt ECO_EXTRACT_LABEL=round$$last) || exit 1; \
+	  $(call top_eco_measure,5_eco$$last.odb,5_eco$$last.spef,$(TOP_ECO_TABLES)$$round) || exit 1; \
+	  $(call top_eco_round,$$round,5_eco$$last.odb,5_eco$$last.spef,5_eco$$round.odb) || exit 1; \
+	done; \
+	if [ -f $(TOP_RESULTS)/5_eco$$round.odb.full ]; then echo "top eco: round $$round routed every wire, and no round followed it" | tee -a $(TOP_REPORTS)/top_eco.rpt; fi; \
+	cp $(TOP_RESULTS)/5_eco$$round.odb $@
 	$(call top_eco_extract,top_eco_after,5_eco.odb,5_eco.spef,ECO_EXTRACT_REPORT=$(TOP_REPORTS)/top_eco.rpt ECO_EXTRACT_LABEL=after)
 	@cat $(TOP_REPORTS)/top_eco.rpt
 	cp $@ $(TOP_RESULTS)/5_route.odb

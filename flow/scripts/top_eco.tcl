@@ -186,7 +186,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   # Names first: the path objects do not outlive the first edit. The other modes' endpoints count
   # in the first pass only, since this session cannot time them again.
   set under [eco_hold_under $hold_aim $view_margin]
-  if {$round == 2 && $pass == 1} {
+  if {$round >= 2 && $pass == 1} {
     set under [dict merge $table_under $under]
   }
   set skipped {}
