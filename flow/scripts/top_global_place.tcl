@@ -126,9 +126,23 @@ foreach {chains half} [list $north [lrange $by_height 0 [expr {$split - 1}]] $so
   }
 }
 
-# Order each segment by clock tree, then from east to west towards the tiles, with no
-# synchronizer's first stage last
+# Order each segment by clock tree, then from east to west towards the tiles. A lockup latch
+# follows the last flop of each clock tree's group, so no group ends on a synchronizer's first
+# stage: sign-off's crossings check requires that stage to feed one flop of its own clock and
+# nothing else, and on run top-route-10 the first group of chain 0 ended on the TAP crossing's
+# first stage, ahead of scan_lockup_0_0.
 set avoid_last $::env(SCAN_AVOID_LAST)
+proc avoid_last_order {group pattern} {
+  set last [llength $group]
+  while {$last > 1 && [string match $pattern [[lindex $group [expr {$last - 1}] 0] getName]]} {
+    incr last -1
+  }
+  if {$last == 0} {
+    return $group
+  }
+  return [concat [lrange $group 0 [expr {$last - 2}]] [lrange $group $last end] \
+    [list [lindex $group [expr {$last - 1}]]]]
+}
 dict for {chain band} $members {
   set ordered {}
   foreach root $clock_roots {
@@ -138,14 +152,8 @@ dict for {chain band} $members {
         lappend group $flop
       }
     }
-    lappend ordered {*}[lsort -integer -decreasing -index 1 $group]
+    lappend ordered {*}[avoid_last_order [lsort -integer -decreasing -index 1 $group] $avoid_last]
   }
-  set last [llength $ordered]
-  while {$last > 1 && [string match $avoid_last [[lindex $ordered [expr {$last - 1}] 0] getName]]} {
-    incr last -1
-  }
-  set ordered [concat [lrange $ordered 0 [expr {$last - 2}]] [lrange $ordered $last end] \
-    [list [lindex $ordered [expr {$last - 1}]]]]
   dict set members $chain $ordered
 }
 
