@@ -24,8 +24,9 @@ is masked, folded to W bits and accumulated in the slice of the group's
 capture phase. At the end of every group the slice returns to the spine edge
 as a readout, and the top compares it with the golden entry of that group.
 
-The RTL is frozen at commit d83962d. A later change to it needs a reason from
-a report, a review or a failing test, and the run record that shows it.
+The RTL was frozen at commit d83962d. Each change to it since then has a
+reason from a report or a failing test, and the run record that shows it;
+the README lists them. The RTL described here is that of commit f7f4efe.
 
 The ports, commands, registers and cycle timing are specified in *Interface*.
 You need that page to drive or check the block, and this page does not repeat
@@ -230,14 +231,29 @@ Clock trees
    found by the same sessions on round 1's result and get delay buffers in
    round 2.
 
-   The ECO stage runs in two rounds, each with one incremental route.
-   Round 1 sets the columns and repairs slew and capacitance (with the
-   flow's 20% margins), then setup and hold. A net that a repair splits
-   keeps the parasitics of its old wire in the session that split it, so
-   what it drives looks slower there than it is once routed (run
-   top-eco-3: three hold paths read +7.1 ps before the route and -7.4 ps
-   after it). Round 2 therefore repairs setup and hold again on round 1's
-   extracted wires, and routes only if something lies under its aims.
+   The ECO stage runs in two rounds or more. Round 1 sets the columns and
+   repairs slew and capacitance (with the flow's 20% margins), then setup
+   and hold, and routes every wire again from the guides: its incremental
+   routes on run top-route-10 stopped three times on pins of untouched nets
+   without an access point, and took as long as a route from the guides. A
+   net that a repair splits keeps the parasitics of its old wire in the
+   session that split it, so what it drives looks slower there than it is
+   once routed (run top-eco-3: three hold paths read +7.1 ps before the
+   route and -7.4 ps after it). Round 2 therefore repairs setup and hold
+   again on round 1's extracted wires, and routes only if something lies
+   under its aims, incrementally; a pin without an access point sends it
+   round once more with that pin's net rerouted too, and then once with
+   every wire routed again. A round that routed every wire is followed by
+   another on its extraction, up to round 4, since such a route moves what
+   the round timed (run top-route-10: a spine output held to its aim read
+   -12.9 ps of hold at SS in flat timing afterwards).
+
+   The tile's flow holds its cluster inputs 35 ps beyond their budget, in
+   the flow's constraints only, which widens the end columns' window
+   between cluster-input hold at FF and cluster-output hold at SS by about
+   21 ps (scratch builds recorded in *Trial: a flow-only hold margin on the
+   tile's cluster inputs*; 951 more instances in each tile, 25 ps of setup
+   left at SS).
 
    The tiles' timing views carry one delay per arc, the late one, so the
    top timed on them, and sign-off, read a hold path that a tile launches

@@ -5,6 +5,11 @@
 set ::clock_tree_built 1
 source $::env(TILE_CTS_SDC)
 
+# Cluster inputs: hold is repaired 35 ps beyond the port budget in the flow only. At the top the
+# end columns' tiles clock later than the cluster ports' reference register, and their cluster
+# inputs, whose nets run as plain wires onto the tile's pins, missed hold at FF in flat timing.
+set_input_delay {*}$outside -min -35 [get_ports {obs_in[*]}]
+
 # Free the scan enable, so that repair also sees the hold of the shift paths
 unset_case_analysis [get_ports scan_en]
 
