@@ -303,12 +303,23 @@ Runs
      - top_eco_7.rst
    * - top-route-10
      - top
-     - f7f4efe, 24d010b
-     - routed (0 violations); ECO round 1 stopped on DRT-1231, then on a same-session retry at 776 markers; ECO not run to its end
-     - 0.0 (global route, SS; a borrowing lockup latch)
+     - f7f4efe (RTL), 730b265 (flow)
+     - GDS; both ECO rounds routed every wire again from the guides; own checks and sign-off (SIGNOFF FAIL: crossings)
+     - 0.0 (SS; a borrowing lockup latch), ECO extraction
      - 0
-     - +20.7 (SS), +2.6 (FF), global route
+     - +8.9 (SS), +4.9 (FF), ECO extraction, lbist; flat -12.9 (SS), -5.6 (FF)
      - 0 (route check)
-     - 0 (detailed route)
-     - not measured
+     - 0 router markers
+     - 4,269.4
      - top_route_10.rst
+   * - tile-margin
+     - tile
+     - 730b265 and a flow-only change (not committed)
+     - three scratch builds to views with a hold margin of 20, 35 and 45 ps on the cluster inputs
+     - +68.8, +25.2, +7.5 (SS, final)
+     - 0
+     - +11.7, +12.0, +12.6 (FF, final)
+     - 0
+     - 0 router markers
+     - not recorded
+     - tile_input_margin.rst

@@ -20,16 +20,16 @@ lbist_top,bench_other_idle_cycles,0
 lbist_top,bench_peak_end_ns,4600
 lbist_top,bench_peak_start_ns,1152
 lbist_top,bench_switch_idle_cycles,0
-lbist_top,cell_area_um2,4198.5
+lbist_top,cell_area_um2,4269.37
 lbist_top,core_area_um2,80448.9
 lbist_top,die_area_um2,81251.4
-lbist_top,excepted_endpoints,1790
+lbist_top,excepted_endpoints,1809
 lbist_top,exceptions,28
-lbist_top,hold_slack_ns,0.005188
+lbist_top,hold_slack_ns,0.001289
 lbist_top,max_delays_ns,0.8888
 lbist_top,period_ns,0.8888
-lbist_top,power_mw,186.623
-lbist_top,setup_slack_ns,0.014427
-lbist_top,synth_cells,22052
-lbist_top,timed_endpoints,133781
-lbist_top,wire_length_um,345086
+lbist_top,power_mw,186.717
+lbist_top,setup_slack_ns,0
+lbist_top,synth_cells,22064
+lbist_top,timed_endpoints,133819
+lbist_top,wire_length_um,344744

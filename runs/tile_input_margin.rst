@@ -66,6 +66,50 @@ outline do not change), and keeps 25 ps of setup at SS. The tile's LEF is
 unchanged at -20 and -35 ps (compared line by line); a new tile still means
 new views, so the top is built again from its floorplan.
 
-Not run: the tile's sign-off, flat timing or any top with these tiles. The
-change is not in the repository's flow; these figures are from scratch
-builds in ``/var/cache`` and are recorded here for the choice.
+Commit 5fd2b34 puts the -35 ps margin into the tile's flow, with the same
+text as the scratch build, whose results therefore match the committed
+flow's stage inputs.
+
+Sign-off of the -35 ps tile
+---------------------------
+
+``signoff run signoff/lbist_tile.toml -j 6`` on that scratch build, at the
+lowest priority beside the top's sign-off (the lock check reads N/A there,
+since the scratch folder has no locked copy beside it)::
+
+    FAIL  electrical   11 of 13 items passed, 250 s
+            fail slew/lbist/FF: 16 pins over; worst u_cpdrv/_3433_/A 0.3303 ns (at most 0.32), u_cpdrv/_3427_/A 0.3302 ns (at most 0.32)
+            fail slew/shift/FF: 16 pins over; worst u_cpdrv/_3433_/A 0.3303 ns (at most 0.32), u_cpdrv/_3427_/A 0.3302 ns (at most 0.32)
+    PASS  slack        30 of 30 items passed, 252 s
+    FAIL  record       15 of 19 items passed, 0 s
+            fail cell_area_um2: 4171.8, recorded as 4074.8 (within 81.5)
+            fail power_mw: 15.986, recorded as 15.622 (within 0.312)
+            fail setup_slack_ns: 0.025718, recorded as 0.071178 (within 0.0178)
+            fail wire_length_um: 1.428e+05, recorded as 1.3743e+05 (within 2.75e+03)
+    SIGNOFF FAIL lbist_tile (not signed off): 25 passed; failed: electrical, record
+
+The record fails because the layout is new; a ``--record`` run renews it.
+The 16 pins over the slew limit are the loads of one net,
+``u_cpdrv/net2425``, which a ``BUFx10`` placed by the placement repair
+drives to 80 ``AND3x1`` gates; on the tile as built the same net read
+0.2855 ns, 11% inside the limit. The global route's ``repair_design`` runs
+with no margin in the tile's flow (the top's flow sets 20%).
+
+The same scratch build was then routed again from its clock-tree database
+with ``SLEW_MARGIN`` and ``CAP_MARGIN`` of 20 in the tile's route stage
+(``flow/tile/route.mk``), as the top's flow sets them::
+
+    Routed tile, lbist constraints, extracted parasitics
+      slow setup    34.6 ps, tns       0.0 ps, hold    42.4 ps, mean insertion  259.5 ps
+      fast setup   161.9 ps, tns       0.0 ps, hold    12.1 ps, mean insertion  135.7 ps
+      instances 25541, taps 772, fill and decap 23092, cell area 4173.4 um2, utilization 64.6%
+      detailed route markers 0
+
+The largest FF hold requirement of a cluster input is 64.3 ps there (17.8
+ps below the tile as built), and the LEF is unchanged. Its sign-off
+(``--out build/signoff/tile-m35b``) passed the electrical check (13 of 13)
+and slack (30 of 30); the run gave SIGNOFF FAIL with 26
+checks passed, failing only the record, whose figures are the old
+layout's (cell area 4,173.4 against 4,074.8 um2, setup 34.9 against 71.2
+ps, power and wire length). Commit e16d17c adds these margins to the
+tile's route stage.

@@ -14,9 +14,9 @@ The routed tile at `COMPACT_WIDTH` = 160 (run tile-route-2): the monitor
 keep-out is the square at the south-west corner, the cluster edge is at the
 bottom, and M5 and M6 straps cross the rows.
 
-![routed top](runs/images/top_route_9.png)
+![routed top](runs/images/top_route_10.png)
 
-The routed strip top (run top-route-9): eight tiles in two mirrored rows, the
+The routed strip top (run top-route-10): eight tiles in two mirrored rows, the
 spine channel between them with the top's stage registers and the tiles'
 clock chains, and the centre block with the six SRAMs, the scheduler and its
 table.
@@ -25,20 +25,37 @@ The block is **not signed off**. The tile is routed to GDS and `signoff run
 signoff/lbist_tile.toml` gives SIGNOFF PASS with 28 checks under the
 outline goal that the limits gained at RTL freeze (run tile-route-2,
 rebuilt from an empty folder in run top-route-9 and signed off again
-there).
+there, and again in run top-route-10). That tile is the one before commit
+5fd2b34, which makes the tile's flow hold its cluster inputs 35 ps beyond
+their budget, and commit e16d17c, which gives the tile's route-stage
+repair a 20% slew and capacitance margin. A scratch build of both failed
+sign-off only on the record of the old layout's figures (26 checks passed;
+`runs/tile_input_margin.rst`). The next `make signoff` builds that tile
+and a new top.
 
 The present RTL (commit f7f4efe, where the scheduler answers an
-`MBIST_START` during a session with ERROR) has no finished layout. Run
-top-route-10 (`runs/top_route_10.rst`) took it from synthesis through
-detailed route with 0 violations and overflow 0 at global route, but its
-ECO stage has not been run to its end. The first round's column choice
-found no setting that meets every margin (predicted -7.8 ps, against -0.8
-ps on top-route-9), so the end columns' cluster inputs are expected to miss
-the +5 ps hold aim at FF, and its incremental route stopped on two pins
-without an access point. A second detailed route in the same session
-stalled at 776 markers, so the stage now runs such a round again with
-those pins' nets rerouted as well. The ECO stage is not complete, and no
-sign-off has run on this RTL's layout.
+`MBIST_START` during a session with ERROR) is laid out to GDS in run
+top-route-10 (`runs/top_route_10.rst`, flow of commit 730b265): 27,848
+logic cells, 4,269.4 um2 of the top's own cells, 0 router markers. Its
+ECO stage routed every wire again from the guides in both rounds, since
+the incremental route stopped on pins without an access point (DRT-1231).
+Flat timing across the levels fails on it in every mode, on hold only:
+-12.9 ps at SS on a column-3 spine output into `u_bcast/return_data`, whose
+margin round 2's last route took after the round had timed it, and -1.9 ps
+(lbist) to -5.6 ps (shift and capture) at FF at the end column's cluster
+input `u_tile4/obs_in[774]`, whose net the stage holds. Its `signoff run
+signoff/lbist_top.toml --record` (9,035 s at `-j 8`) gave SIGNOFF FAIL with
+26 checks passed: crossings failed, since the scan stitch put a lockup
+latch after a synchronizer's first stage; open on the two rows of
+`signoff/pending` (mutants 24 of 30, the port-buffer `tool:` row); slack
+105 of 105, with hold +8.9 ps at SS and +1.3 ps at FF (shift and capture,
+`u_tile4/obs_in[774]`) on the views; `runs/signoff.csv` now holds its
+figures.
+Commit 1904235 changes the ECO stage for the first cause: a round that
+routed every wire is followed by another round. It has not run yet. For
+the second, commits 5fd2b34 and e16d17c give the tile's flow a hold margin
+on its cluster inputs (`runs/tile_input_margin.rst`); it needs a new tile
+and a new top.
 
 The layouts below are of the RTL of commit aac7162, before f7f4efe. Run
 top-route-9 (`runs/top_route_9.rst`):
@@ -113,9 +130,11 @@ with three mismatches on the RTL before it).
 
 ## Targets and measured results
 
-The top's rows are from run top-route-9 (commit aac7162, the mended RTL
-before the `MBIST_START` answer of f7f4efe) unless another run is named.
-The present RTL's layout, run top-route-10, has no finished ECO stage.
+The top's rows are from run top-route-10 (the present RTL, f7f4efe, flow
+of 730b265) where it has the figure, and otherwise from run top-route-9
+(commit aac7162, the mended RTL before the `MBIST_START` answer of
+f7f4efe), as each row names. The tile's rows are the tile before commit
+5fd2b34.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -123,17 +142,17 @@ The present RTL's layout, run top-route-10, has no finished ECO stage.
 | tile static IR drop | at most 0.4% | 0.37% VDD, 0.33% VSS | tile-route-2, 9540f63 |
 | tile size | about 24,000 instances | 24,578 placed with hold cells (18,174 after synthesis) | tile-route-2, 9540f63 |
 | tile outline | 3:1 at 52% | 143.64 x 48.06 um, 52.1% at the floorplan, 63.1% routed | tile-route-2, 9540f63 |
-| top size | corrected in *Specification*, section Sizes measured | 27,844 logic cells routed (with the ECO's hold and delay buffers), 22,144 after synthesis; the strip places 224,098 (run top-route-4) | top-route-9, aac7162 |
+| top size | corrected in *Specification*, section Sizes measured | 27,848 logic cells routed (with the ECO's hold and delay buffers), 22,078 after synthesis; the strip places 224,098 (run top-route-4) | top-route-10, f7f4efe |
 | top clock tree | setup and hold met at SS and FF | after the tree step, before the repairs at global route: setup +15.0 ps and hold +10.1 ps (SS), hold -34.7 ps (FF); after them at global route: setup +14.4 ps, hold +13.7 ps (SS), hold +10.0 ps (FF) | top-route-9, aac7162 |
-| top routing, GDS | no router markers | detailed route to 0 violations in 8 passes (63 min); the ECO's two incremental routes: 0 markers after 6 passes (538 nets) and after 7 passes (126 nets) at 8 threads; 27,844 logic cells, 4,278.4 um2 of the top's own cells | top-route-9, aac7162 |
-| top, `signoff run` in every mode at SS, TT and FF | SIGNOFF PASS | **not signed off**. Run top-eco-7 (138609b, `--only parasitics,slack,electrical`): slack 105 of 105, setup +16.9 ps (SS), hold +5.8 ps (SS, shift and capture) and +8.5 ps (FF); no full run. Run top-route-9: SIGNOFF FAIL, 27 passed; setup +16.4 ps (SS) and hold +1.7 ps (FF, shift and capture; +4.8 ps in lbist) in every mode and corner, slack 105 of 105; failed: record (excepted endpoints 1,812 against 1,790 recorded on top-eco-6, not yet renewed); open: the port-buffer item (`tool:`) and mutants 25 of 30; equiv, rtl, clocks, drc, lvs, ir, gatesim, crossings, constrained, sdc, exceptions, coverage, levels pass | top-route-9, aac7162 (9,581 s at `-j 8`) |
-| cluster port wiring (stands in for the port-buffer item) | each port on exactly one pin of its own tile | 13,320 of 13,320 | `make check-cluster-ports`, top-route-9 |
+| top routing, GDS | no router markers | detailed route to 0 violations in 6 passes (52 min); the ECO's two routes of every wire from the guides: 0 markers after 8 passes (54 min) and 7 passes (57 min) at 8 threads; 27,848 logic cells, 4,269.4 um2 of the top's own cells | top-route-10, f7f4efe |
+| top, `signoff run` in every mode at SS, TT and FF | SIGNOFF PASS | **not signed off**. Run top-route-10 (f7f4efe, `--record`): SIGNOFF FAIL, 26 passed; failed: crossings (a scan lockup latch after the TAP crossing's synchronizer first stage, mended for the next layout by e873d9d); open: mutants and the port-buffer item; slack 105 of 105, setup 0.0 ps at SS (a borrowing lockup latch), hold +8.9 ps (SS) and +1.3 ps (FF, shift and capture). Run top-eco-7 (138609b, `--only parasitics,slack,electrical`): slack 105 of 105, setup +16.9 ps (SS), hold +5.8 ps (SS, shift and capture) and +8.5 ps (FF); no full run. Run top-route-9: SIGNOFF FAIL, 27 passed; setup +16.4 ps (SS) and hold +1.7 ps (FF, shift and capture; +4.8 ps in lbist) in every mode and corner, slack 105 of 105; failed: record (excepted endpoints 1,812 against 1,790 recorded on top-eco-6, not yet renewed); open: the port-buffer item (`tool:`) and mutants 25 of 30; equiv, rtl, clocks, drc, lvs, ir, gatesim, crossings, constrained, sdc, exceptions, coverage, levels pass | top-route-9, aac7162 (9,581 s at `-j 8`) |
+| cluster port wiring (stands in for the port-buffer item) | each port on exactly one pin of its own tile | 13,320 of 13,320 | `make check-cluster-ports`, top-route-10 |
 | strip | about 760 x 110 um, 12 um spine, plain channels at most 12 um | 743.04 x 109.35 um, spine 12.0 um, plain channels 4.536 um (`make check-channels`) | top-route-9, aac7162 |
 | keep-out | 14 x 14 um, no cells, no M1 to M4 routing | clear, with M1 to M4 blockages | tile-w160, d73b2a7 |
-| SLVT share | at most 32% of cells | tile 14.6%, top 13.3% (routed) | `make check-slvt`, top-route-9 |
+| SLVT share | at most 32% of cells | tile 14.6%, top 15.9% (routed) | `make check-slvt`, top-route-10 |
 | scan chains | 16 per level within 2%, lockup latches | tile 376 to 377 flops with 16 lockup latches; top 3,381 to 3,386 elements (spread 0.15%) with 26 lockup latches, 3 registers off the chains; the chain definitions pass at both levels and the shift simulation passes on all 32 chains | `make handoff` (scan definitions), `make scan-sim-tile` and `make scan-sim-top`, top-route-9 |
-| clock skew | tile at most 88.9 ps; tile to top at each spine edge at most 150.8 ps (own checks) | tile 44.7 ps (SS), 24.6 ps (FF); spine edges 20.5 to 115.8 ps (SS), 24.7 to 50.6 ps (FF) | `make check-clocks`, top-route-9 |
-| flat timing across the levels | met in every mode at SS and FF | met in all 10 mode and corner runs on run top-eco-7: setup +16.9 ps (SS); hold +0.8 ps (SS, `u_tile4/u_seq/sig_data[6]` into `u_bcast/return_data[70]`) and +6.0 ps (FF); end column's cluster inputs +8.1 ps (FF). **Missed** on run top-route-9 at FF: -2.1 ps (lbist, mbist, tap) and -5.2 ps (shift and capture) at `cluster4_obs_in[774]` into `u_tile4`; port budgets count from sign-off's reference register | `make flat-timing`, top-eco-7 and top-route-9 |
+| clock skew | tile at most 88.9 ps; tile to top at each spine edge at most 150.8 ps (own checks) | tile 44.7 ps (SS), 24.6 ps (FF); spine edges 16.4 to 160.9 ps (SS), 15.7 to 83.9 ps (FF): **missed** at tile 7 at SS (top-route-9: at most 115.8 ps) | `make check-clocks`, top-route-10 |
+| flat timing across the levels | met in every mode at SS and FF | **missed** on run top-route-10 in every mode, hold only: -12.9 ps at SS (`u_tile7/u_seq/sig_data[12]` into `u_bcast/return_data[124]`), -1.9 ps (lbist, mbist, tap) and -5.6 ps (shift, capture) at FF at `cluster4_obs_in[774]` into `u_tile4`; setup met. Met in all 10 mode and corner runs on run top-eco-7: setup +16.9 ps (SS); hold +0.8 ps (SS, `u_tile4/u_seq/sig_data[6]` into `u_bcast/return_data[70]`) and +6.0 ps (FF); end column's cluster inputs +8.1 ps (FF). **Missed** on run top-route-9 at FF: -2.1 ps (lbist, mbist, tap) and -5.2 ps (shift and capture) at `cluster4_obs_in[774]` into `u_tile4`; port budgets count from sign-off's reference register | `make flat-timing`, top-route-10, top-eco-7 and top-route-9 |
 | static IR drop at the top | at most 2.0% at the workload's power | 1.87% (13.1 mV) | sign-off, top-route-9 |
 | throughput | at most 1 idle cycle at a switch, none elsewhere | 0 and 0 (tile and top benches) | bench runs, 6dec01d |
 | phase command | at most 7 cycles, equal in all tiles | 6 (tile part measured as 4); equal, checked every cycle in the top bench | bench runs, 6dec01d |
@@ -218,17 +237,27 @@ Closed:
   xcheck`, passes on the RTL of aac7162).
 
 Open:
-- The present RTL (f7f4efe) has no finished layout. Run top-route-10
-  reached a routed database with 0 violations; its ECO stage stopped twice
-  in the first round's detailed route (pins without an access point, then
-  a retry in the same session that stalled at 776 markers), and it has not
-  been run to its end. The stage now runs such a round again with the
-  listed nets rerouted (at most five attempts); tried by hand with two nets
-  listed, round 1's route reached 13 violations and then stopped on a third
-  table register's pin, so more than two attempts are needed. Its first round predicted the end
-  columns 5.4 to 7.8 ps short of their hold margins, the cluster inputs of
-  columns 0 and 3 among them, which no later step can mend because the
-  cluster port nets are held (`runs/top_route_10.rst`).
+- The present RTL (f7f4efe) is laid out in run top-route-10, whose own
+  checks fail (`runs/top_route_10.rst`):
+  - flat timing: hold -12.9 ps at SS on a column-3 spine output into
+    `u_bcast/return_data` (round 2 of the ECO routed every wire after it
+    had timed the round, when its incremental route stopped on a pin
+    without an access point), and -1.9 ps (lbist, mbist, tap) to -5.6 ps
+    (shift, capture) at FF at the end column's cluster input
+    `u_tile4/obs_in[774]`, whose net is held;
+  - layout checks: the spine skew of tile 7 is 160.9 ps at SS against the
+    bound of 150.8 ps; the column choice gave column 3 one delay cell fewer
+    than on top-route-9 in its trade against the cluster inputs, and it
+    does not weigh this bound;
+  - sign-off's crossings check: a scan lockup latch followed the TAP
+    crossing's synchronizer first stage. Commit e873d9d mends the stitch;
+    it has run through placement in a scratch copy, not through a layout.
+  Commit 1904235 follows any ECO round that routed every wire with another
+  round; it has not run. The end columns' window between cluster-input
+  hold at FF and cluster-output hold and spine skew at SS is narrow; a
+  flow-only hold margin of 35 ps on the tile's cluster inputs (commits
+  5fd2b34 and e16d17c) widens it by about 18 ps at FF in a scratch build
+  (`runs/tile_input_margin.rst`); no top has been built with that tile.
 - The top is not signed off. `signoff run signoff/lbist_top.toml` on run
   top-route-9 gave SIGNOFF FAIL: the record's count of endpoints under
   exceptions (1,812 against 1,790 recorded on run top-eco-6, not yet
@@ -383,15 +412,22 @@ parasitics,slack,electrical` (410 s), `make flat-timing`, `make
 scan-sim-top`, `make handoff-sim` and `make scan-defs` on it (all pass).
 The rest of `make signoff` has not run on it.
 
-Run top-route-10 (`runs/top_route_10.rst`, commit f7f4efe, `make
-top-final` from 10:47 UTC on 26 December) reached its routed database at
-12:46 UTC (synthesis to the route check in 67 minutes, detailed route in
-52). Its ECO stage stopped on DRT-1231 and, started again on commit
-24d010b, on a retry that stalled at 776 markers. The stage as committed
-now runs a failing round again with the listed nets rerouted; that has not
-yet run through the stage. A later `make signoff` keeps the routed database
-and begins with the ECO stage. Pass `SIGNOFF_TOP_FLAGS=--record`
-to renew `runs/signoff.csv` on that layout.
+Run top-route-10 (`runs/top_route_10.rst`, RTL of f7f4efe) reached its
+routed database at 12:46 UTC on 26 December (synthesis to the route check
+in 67 minutes, detailed route in 52). `SIGNOFF_TOP_FLAGS=--record make
+signoff` on commit 730b265 then resumed from it at 17:25 UTC: the ECO
+stage took three hours (two routes of every wire and one stopped
+incremental route), the final stage 8 minutes, and the top's sign-off
+started at 20:35 UTC. The top's sign-off ended at 23:06 UTC; the layout checks,
+flat timing and view check that `make signoff` runs after it were stopped
+before landing, and flat timing and the layout checks had been run by hand
+on the same sign-off folder before (results above).
+
+Commits 1904235, e873d9d and 5fd2b34 change the ECO rounds, the top's
+scan stitch and the tile's flow after that run, so the next `make signoff`
+rebuilds the tile and the top from synthesis: about 1.5 hours for the
+tile, 3 for the top to its routed database, 2 to 4 for the ECO stage and
+2.7 for the top's sign-off, more than one session.
 
 Release 1.0 is not marked, and `signoff run --release` has not been
 recorded.
