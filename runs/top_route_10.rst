@@ -267,3 +267,8 @@ LVT delay cells, one fewer than on run top-route-9, in its trade against
 the column's cluster inputs at FF; the column choice does not weigh this
 skew bound. The tile-6 neighbours reach 790.5 ps (118.5 ps of spine skew,
 within the bound).
+
+``make signoff`` then ran its layout checks (failed, as above, 276 s) and
+view check (failed, 300 s: every port within 2 ps at FF; at SS ``tdo``
+setup reads 547.7 ps through the view against 545.6 ps flat). Its own flat
+timing step was stopped before landing.

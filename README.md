@@ -418,10 +418,12 @@ in 67 minutes, detailed route in 52). `SIGNOFF_TOP_FLAGS=--record make
 signoff` on commit 730b265 then resumed from it at 17:25 UTC: the ECO
 stage took three hours (two routes of every wire and one stopped
 incremental route), the final stage 8 minutes, and the top's sign-off
-started at 20:35 UTC. The top's sign-off ended at 23:06 UTC; the layout checks,
-flat timing and view check that `make signoff` runs after it were stopped
-before landing, and flat timing and the layout checks had been run by hand
-on the same sign-off folder before (results above).
+started at 20:35 UTC. The top's sign-off ended at 23:06 UTC. After it, `make signoff`'s
+layout checks failed on tile 7's spine skew (as when run by hand, above),
+its view check failed on one port (`tdo` setup at SS: 547.7 ps through the
+view against 545.6 ps flat, 2.1 ps apart against a bound of 2 ps), and its
+flat timing was stopped before landing; flat timing had been run by hand on
+the same sign-off folder before (results above).
 
 Commits 1904235, e873d9d and 5fd2b34 change the ECO rounds, the top's
 scan stitch and the tile's flow after that run, so the next `make signoff`
