@@ -342,7 +342,9 @@ Top ports
    * - ``ahb_hsize``, ``ahb_hburst``
      - in
      - 3
-     - only 32-bit transfers are accepted (others answer ERROR); bursts are taken beat by beat
+     - only 32-bit transfers at word-aligned addresses are accepted; any other
+       size, or an address with bit 1 or 0 set, is answered ERROR and not carried
+       out; bursts are taken beat by beat
    * - ``ahb_hprot``
      - in
      - 4

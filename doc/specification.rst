@@ -924,9 +924,15 @@ You select a run with ``+test=NAME``.
    * - ``groups85``
      - a ``REG_ACCESS`` Update-DR while a ``START`` is checked against all 85
        table entries, with ``ERROR`` at the following capture, then a passing
-       85-group session and a refused 86-group table
+       85-group session, unlisted addresses, AHB-Lite transfers of every size
+       but a word and word transfers at unaligned addresses (each answered
+       ERROR, a write leaving its register as it was), and a refused 86-group
+       table
    * - ``short_group``
-     - a refused table with a group shorter than ``GROUP_MIN_CYCLES``
+     - refused tables with a group shorter than ``GROUP_MIN_CYCLES`` and with
+       a group of no pattern, at the case's ``SHIFT_LEN`` and at ``SHIFT_LEN``
+       63 and 255, where every pattern lasts ``GROUP_MIN_CYCLES`` cycles or
+       more
    * - ``one_group``
      - a session of exactly one group, run from AHB-Lite to a passing compare
    * - ``unknown``

@@ -35,6 +35,7 @@ step bench-tile signoff run signoff/lbist_tile.toml --only lock,design,bench --o
 placed_tile="-D tile_views=build/tile/results/asap7/lbist_tile/base"
 
 step bench-top signoff run signoff/lbist_top.toml $placed_tile --only lock,design,bench --out build/signoff/bench-top
+step bench-faults make bench-faults
 step mutants-tile signoff run signoff/lbist_tile.toml --only mutants --out build/signoff/mutants-tile -j 12
 step coverage-tile signoff run signoff/lbist_tile.toml --only coverage --out build/signoff/coverage-tile -j 4
 step coverage-top signoff run signoff/lbist_top.toml $placed_tile --only coverage --out build/signoff/coverage-top -j 4

@@ -24,6 +24,7 @@ module lbist_top_ahb (
 
   typedef struct packed {
     logic        write;
+    logic [2:0]  size;
     logic [15:0] addr;
     logic [31:0] data;
   } request_t;
@@ -131,24 +132,33 @@ module lbist_top_ahb (
           htrans <= NONSEQ;
           haddr <= address_request.addr;
           hwrite <= address_request.write;
+          hsize <= address_request.size;
         end else begin
           hsel <= 1'b0;
           htrans <= IDLE;
           hwrite <= 1'b0;
+          hsize <= 3'd2;
         end
       end
     end
   end
 
-  // Queue one transfer and return its ticket
-  task automatic issue(input logic write, input logic [15:0] addr, input logic [31:0] data, output int ticket);
+  // Queue one transfer of any size (HSIZE) and return its ticket
+  task automatic issue_sized(input logic write, input logic [2:0] size, input logic [15:0] addr,
+                             input logic [31:0] data, output int ticket);
     request_t request;
     request.write = write;
+    request.size = size;
     request.addr = addr;
     request.data = data;
     ticket = issued;
     issued++;
     queue.push_back(request);
+  endtask
+
+  // Queue one word transfer and return its ticket
+  task automatic issue(input logic write, input logic [15:0] addr, input logic [31:0] data, output int ticket);
+    issue_sized(write, 3'd2, addr, data, ticket);
   endtask
 
   // Wait for a ticket's response

@@ -579,6 +579,46 @@ module lbist_top_tb;
     end
   endtask
 
+  // Expect ERROR for a transfer of another size than a word or at an address that is not word-aligned
+  task automatic expect_size_error(input logic write, input logic [2:0] size, input logic [15:0] addr,
+                                   input logic [31:0] data, input string label);
+    int ticket;
+    logic [31:0] rdata;
+    logic error;
+    logic dropped;
+    ahb.issue_sized(write, size, addr, data, ticket);
+    ahb.collect(ticket, rdata, error, dropped);
+    if (dropped || !error) begin
+      fail($sformatf("%s: AHB %s of 0x%04h with HSIZE %0d answered %s, expected ERROR", label,
+                     write ? "write" : "read", addr, size, dropped ? "nothing" : "OKAY"));
+    end
+  endtask
+
+  // Only word transfers at word-aligned addresses are taken: every other one is answered ERROR, and
+  // a write of that kind changes nothing
+  task automatic check_transfer_sizes();
+    logic [31:0] seed;
+    logic [31:0] shift_len;
+    reg_read(ADDR_SEED, seed);
+    reg_read(ADDR_SHIFT_LEN, shift_len);
+    expect_size_error(1'b1, 3'd0, ADDR_SEED, ~seed, "byte write at a word address");
+    expect_size_error(1'b1, 3'd1, ADDR_SEED, ~seed, "halfword write at a word address");
+    expect_size_error(1'b1, 3'd1, ADDR_SEED + 16'd2, ~seed, "halfword write at a halfword address");
+    expect_size_error(1'b1, 3'd3, ADDR_SEED, ~seed, "doubleword write");
+    expect_size_error(1'b1, 3'd2, ADDR_SEED + 16'd1, ~seed, "word write at byte 1");
+    expect_size_error(1'b1, 3'd2, ADDR_SEED + 16'd2, ~seed, "word write at byte 2");
+    expect_size_error(1'b1, 3'd2, ADDR_SHIFT_LEN + 16'd3, ~shift_len, "word write at byte 3");
+    reg_check(ADDR_SEED, seed);
+    reg_check(ADDR_SHIFT_LEN, shift_len);
+    expect_size_error(1'b0, 3'd0, ADDR_ID, 32'h0, "byte read of ID");
+    expect_size_error(1'b0, 3'd5, ADDR_STATUS, 32'h0, "256-bit read of STATUS");
+    expect_size_error(1'b0, 3'd2, ADDR_ID + 16'd2, 32'h0, "word read of ID at byte 2");
+    expect_size_error(1'b0, 3'd1, ADDR_SEED, 32'h0, "halfword read of SEED");
+    expect_size_error(1'b0, 3'd2, ADDR_SEED + 16'd1, 32'h0, "word read of SEED at byte 1");
+    reg_check(ADDR_ID, ID_VALUE);
+    note("transfer sizes: every transfer but a word at a word address answered ERROR");
+  endtask
+
   // Queue writes back to back
   task automatic post_write(input logic [15:0] addr, input logic [31:0] data);
     int ticket;
@@ -1150,6 +1190,7 @@ module lbist_top_tb;
     reg_check(16'h0018, 32'h0);
     reg_check(16'h0038, 32'h0);
     reg_check(16'h4000, 32'h0);
+    check_transfer_sizes();
 
     reg_write(ADDR_GROUPS, 32'd86);
     reg_check(ADDR_GROUPS, 32'd86);
@@ -1174,6 +1215,15 @@ module lbist_top_tb;
 
     reg_write(ADDR_TABLE + 16'd8, 32'h0000_0000);
     expect_refused("group with no pattern");
+
+    // A group with no pattern is refused with patterns of any length: at SHIFT_LEN 63 a pattern
+    // lasts GROUP_MIN_CYCLES (64) cycles or more, so the table's other groups are long enough
+    reg_write(ADDR_SHIFT_LEN, 32'd63);
+    expect_refused("group with no pattern, SHIFT_LEN 63");
+    reg_write(ADDR_SHIFT_LEN, 32'd255);
+    reg_write(ADDR_TABLE + 16'd8, 32'h0003_0000);
+    expect_refused("group with no pattern in phase 3, SHIFT_LEN 255");
+    reg_write(ADDR_SHIFT_LEN, 32'(case_shift_len));
     reg_write(ADDR_TABLE + 16'd8, 32'(case_table[2]));
 
     reg_write(ADDR_SHIFT_LEN, 32'd20);

@@ -337,7 +337,10 @@ priority beside the top build of run top-route-9, and on a clean clone of
 c9be5c6, the `MBIST_START` answer with its bench, in 28 minutes at the
 lowest priority beside the top build of run top-route-10). It regenerates the model's vectors and compares them
 with the committed ones, runs `signoff run --only lock,design,bench`,
-`--only coverage` and `--only mutants` at both levels, the tile flow through
+`--only coverage` and `--only mutants` at both levels, `make bench-faults`
+(the top's bench on a copy with each one-line RTL fault of
+`tests/cases/bench_fault_*.patch`, where the run that the patch names must
+fail; about 90 s), the tile flow through
 detailed placement (which fails on an unconstrained endpoint, a constraint
 that matches nothing, an illegal macro or an unconnected supply), `signoff
 run --early` at both levels, and `scripts/check_floorplan.tcl`, which holds
@@ -440,6 +443,7 @@ recorded.
 |---|---|
 | `vectors`, `vectors-check` | regenerate the model's outputs under `tests/cases/`, and compare them with the committed files |
 | `bench`, `mutants` | the sign-off command's bench and mutation checks at both levels |
+| `bench-faults` | the top's bench check on a copy with each one-line RTL fault of `tests/cases/bench_fault_*.patch`; each must fail the run that its patch names |
 | `tile-synth`, `tile-floorplan`, `tile-gpl`, `tile-place`, `tile-abstract` | the tile flow, stage by stage; a stage reruns when the content of its inputs changes |
 | `tile-groute-check` | a global route of the placed tile for congestion and pin access |
 | `tile-cts`, `tile-route`, `tile-final` | the tile's clock tree, routing, and fill, reports and GDS |
