@@ -373,3 +373,66 @@ under any input, and no top test can catch it. The top's check is now two
 short of its bar (26 of 30 needed), and its row in ``signoff/pending``
 states the new count. The design, the draw and the top bench were left as
 they are.
+
+Two faults that passed the benches at commit 3489811
+----------------------------------------------------
+
+Two one-line faults, outside the command's draw, passed every CI test on a
+clean checkout of commit 3489811. Each changes what ``lbist_top`` shows at
+its ports:
+
+* ``rtl/top/lbist_ahb.sv``, line 92: a transfer is taken when it is a word
+  transfer *or* word-aligned, instead of both. The bench's AHB-Lite master
+  drove only word transfers at word addresses, so no run could tell.
+* ``rtl/top/lbist_sched.sv``, line 609: the START check's zero-pattern flag
+  is never written. The ``short_group`` run refused a group of no pattern
+  only at its case's ``SHIFT_LEN`` of 15. There the group-length bound
+  refuses it as well, and the zero test alone decides only when
+  ``SHIFT_LEN`` + phase + 1 is 64 or more.
+
+Commit 31a0182 answers both with bench phases and changes no RTL:
+
+* The master takes ``HSIZE`` per transfer. ``groups85`` sends twelve
+  transfers to local and crossing registers, reads and writes. Some are of
+  another size than a word (byte, halfword, doubleword and 256-bit); the
+  others are word transfers at byte 1, 2 or 3 of a word. Each must be
+  answered ERROR, and ``SEED`` and ``SHIFT_LEN`` must read back unchanged.
+* ``short_group`` also requires a refusal at ``SHIFT_LEN`` 63 (group 2 of no
+  pattern, phase 0) and 255 (phase 3).
+* ``tests/cases/bench_fault_*.patch`` hold the two faults. ``make
+  bench-faults`` (a CI step) copies the tracked files, applies each fault and
+  runs ``signoff run signoff/lbist_top.toml --only design,bench`` on the
+  copy. Each patch names the run that must fail.
+
+Results (``signoff run ... --only design,bench``, about 75 s each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench, RTL
+     - result
+   * - 31a0182, RTL as committed
+     - PASS, 17 of 17 items
+   * - 31a0182, AHB fault
+     - FAIL: ``groups85``, 13 mismatches, first ``byte write at a word
+       address: AHB write of 0x0014 with HSIZE 0 answered OKAY, expected
+       ERROR``. The eleven transfers that the fault takes are all answered
+       OKAY, and ``SEED`` and ``SHIFT_LEN`` read back changed.
+   * - 31a0182, scheduler fault
+     - FAIL: ``short_group``. The START at ``SHIFT_LEN`` 63 is taken and the
+       outputs move from 5,274.3 ns (``outputs not 0 with no group
+       running``). The run then ends on its 20 us watchdog.
+   * - 3489811 (``make bench-faults`` in a scratch worktree, with this
+       commit's target and patches)
+     - the target fails: ``the bench did not fail on the fault`` for both
+       patches, so that bench passes with either fault
+
+On the bench of 31a0182 the command's own draw is unchanged (``signoff run
+signoff/lbist_top.toml --only mutants -j 8``, 520 s): 24 of 30 caught,
+3 proved equal, the same seven survivors as at f7f4efe above. Top coverage
+with this bench (``--only coverage -j 4``, 113 s) is 98.28% of lines and
+95.40% of branches, against 98.05% and 95.21% before.
+
+Not run on this bench: the command's ``gatesim`` check (every run on the
+synthesized and final netlists). This session's build folder held no top
+netlist, and the next full sign-off runs it.

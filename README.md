@@ -156,8 +156,8 @@ f7f4efe), as each row names. The tile's rows are the tile before commit
 | static IR drop at the top | at most 2.0% at the workload's power | 1.87% (13.1 mV) | sign-off, top-route-9 |
 | throughput | at most 1 idle cycle at a switch, none elsewhere | 0 and 0 (tile and top benches) | bench runs, 6dec01d |
 | phase command | at most 7 cycles, equal in all tiles | 6 (tile part measured as 4); equal, checked every cycle in the top bench | bench runs, 6dec01d |
-| coverage | 90% of lines and branches | tile 100% and 100%; top 98.05% and 95.21% | tile: top-route-4 sign-off; top: `--only coverage,mutants` on f7f4efe |
-| mutants | 26 of 30 and 14 of 20 | tile 30 of 30 and 19 of 20; **top 24 of 30** and 19 of 20 (the five earlier survivors and one in the new ERROR answer's read data, which no port shows) | runs/mutants.rst; `--only coverage,mutants` on f7f4efe (753 s at `-j 4`) |
+| coverage | 90% of lines and branches | tile 100% and 100%; top 98.28% and 95.40% | tile: top-route-4 sign-off; top: `--only coverage` on the bench of 31a0182 |
+| mutants | 26 of 30 and 14 of 20 | tile 30 of 30 and 19 of 20; **top 24 of 30** and 19 of 20 (the five earlier survivors and one in the new ERROR answer's read data, which no port shows) | runs/mutants.rst; `--only coverage,mutants` on f7f4efe (753 s at `-j 4`), and the same on the bench of 31a0182 (`--only mutants`, 520 s at `-j 8`) |
 | no unknown control output after reset | none | none in 7,029 samples (Icarus, RTL) | `make xcheck`, f7f4efe |
 
 The run records are in `runs/` (`runs/index.rst` has the table of runs).
