@@ -335,7 +335,8 @@ lowest priority beside the release run's tile build, and on a clean clone of
 499b174, the mended top RTL with its bench, in 27 minutes at the lowest
 priority beside the top build of run top-route-9, and on a clean clone of
 c9be5c6, the `MBIST_START` answer with its bench, in 28 minutes at the
-lowest priority beside the top build of run top-route-10). It regenerates the model's vectors and compares them
+lowest priority beside the top build of run top-route-10, and on a clean
+clone of a6aec34, with `bench-faults`, 18 of 18 steps in 33 minutes). It regenerates the model's vectors and compares them
 with the committed ones, runs `signoff run --only lock,design,bench`,
 `--only coverage` and `--only mutants` at both levels, `make bench-faults`
 (the top's bench on a copy with each one-line RTL fault of
