@@ -6,7 +6,17 @@ set chain_count $::env(SCAN_CHAINS)
 set scan_masters [lmap {plain scan} $::env(SCAN_FLOP_MAP) { set scan }]
 set lockup_master [$db findMaster $::env(SCAN_LOCKUP_CELL)]
 set buffer_master [$db findMaster $::env(SCAN_BUFFER_CELL)]
-set avoid_last [expr {[info exists ::env(SCAN_AVOID_LAST)] ? $::env(SCAN_AVOID_LAST) : ""}]
+# Name patterns of the synchronizer stages, which no chain may end on
+# (a list; the flow sources this script inside a procedure, so the list is global)
+set ::scan_avoid_last [expr {[info exists ::env(SCAN_AVOID_LAST)] ? $::env(SCAN_AVOID_LAST) : ""}]
+proc avoid_match {name} {
+  foreach pattern $::scan_avoid_last {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
 
 proc port_net {name} {
   set bterm [[ord::get_db_block] findBTerm $name]
@@ -89,6 +99,8 @@ foreach inst [$block getInsts] {
 }
 set flop_count [llength $flops]
 puts "Scan stitch: $flop_count scan flops into $chain_count chains"
+set stages [llength [lmap flop $flops { if {![avoid_match [[lindex $flop 0] getName]]} continue; set flop }]]
+puts "Scan stitch: $stages of them are synchronizer stages ($::scan_avoid_last), kept off the chain ends"
 
 # Order the chains by the height of their scan_in pins, and cut the flops into as many bands
 # of equal count from south to north
@@ -109,15 +121,20 @@ for {set band 0} {$band < $chain_count} {incr band} {
   set order [expr {$in_x < $die_centre ? "-increasing" : "-decreasing"}]
   set members [lmap flop [lsort -integer $order -index 1 [lrange $flops $first $last]] { lindex $flop 0 }]
 
-  # Keep a synchronizer's first stage off the end of the chain
-  if {$avoid_last ne ""} {
+  # Keep every synchronizer stage off the end of the chain, where the lockup latch follows it:
+  # sign-off's crossings check requires a first stage to feed one flop of its own clock and
+  # nothing else
+  if {[llength $::scan_avoid_last]} {
     for {set index [expr {[llength $members] - 1}]} {$index > 0} {incr index -1} {
-      if {![string match $avoid_last [[lindex $members $index] getName]]} {
+      if {![avoid_match [[lindex $members $index] getName]]} {
         break
       }
     }
     set tail [lindex $members $index]
     set members [concat [lreplace $members $index $index] [list $tail]]
+    if {[avoid_match [[lindex $members end] getName]]} {
+      utl::error FLW 921 "Scan stitch: chain $chain ends on the synchronizer stage [[lindex $members end] getName]."
+    }
   }
   dict set definitions $chain $members
 }

@@ -10,5 +10,6 @@ export SCAN_CLOCK_PORT = core_clk
 export SCAN_ENABLE_PORT = scan_en
 export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_R
 export SCAN_BUFFER_CELL = BUFx4_ASAP7_75t_R
-export SCAN_AVOID_LAST = */first_stage
+# Synchronizer stages, kept off the chain ends (the tile has none at present; the stitch counts them)
+export SCAN_AVOID_LAST = *first_stage *second_stage
 export SCAN_DEFINITION_FILE = $(WORK_HOME)/scan/lbist_tile_chains.txt
