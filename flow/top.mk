@@ -157,30 +157,39 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final.sha $(TOP_RESULTS)/5_eco.odb
 	$(call top_route_run,top_final_report.tcl,top_final_report)
 	$(call top_run,top_image.tcl,top_image_routed,slow) OR_ARGS=-gui TOP_IMAGE_STAGE=routed
 
-# The scripted ECO stage on the routed database, with its own databases and report, in two rounds
+# The scripted ECO stage on the routed database, with its own databases and report, in rounds
 # (flow/scripts/top_eco.tcl): round 1 moves the tile columns against the top's registers and
-# repairs slew, setup and hold in one route (5_route_routed.odb to 5_eco1.odb); round 2 repairs
-# setup and hold again on round 1's extracted wires (5_eco1.odb to 5_eco2.odb), and writes its
-# input unchanged when nothing lies under its aims. A round that routed every wire (round 1 always,
-# a later one as its last attempt) is followed by another on its extraction, up to round 4; a
-# fourth that routed every wire is reported and kept. The last round's database is 5_eco.odb, and
+# repairs slew, setup and hold in one route (5_route_routed.odb to 5_eco1.odb); each later round
+# repairs setup and hold again on the extracted wires of the round before (5_eco1.odb to
+# 5_eco2.odb and on), and writes its input unchanged when nothing lies under its aims.
+# Every round's result is extracted and timed in every mode at SS and FF before the stage decides
+# what follows, so no route leaves the stage that no timing has read: a round that routed every
+# wire (round 1 always, a later one as its last attempt) or left a negative slack in any mode is
+# followed by another, up to round 4; the stage ends after a round that routed only what it
+# changed and left no negative slack, or that wrote its input unchanged. After round 4 the timing
+# of its result is in the report as for every round. The last round's database is 5_eco.odb, and
 # the final stage takes it as 5_route.odb.
 # Each extraction runs in a session of its own (top_eco_extract.tcl).
-# Before each round, the tile columns and the hold endpoints are timed in every mode at SS and FF,
-# one session each and ten at once (top_eco_measure.tcl): round 1 chooses the columns from those
-# tables, and round 2 also mends the hold endpoints of the modes other than lbist.
+# The tile columns and the hold endpoints are timed in every mode at SS and FF, one session each
+# and ten at once (top_eco_measure.tcl): round 1 chooses the columns from those tables, and the
+# later rounds also mend the hold endpoints of the modes other than lbist. Round 1 also weighs the
+# spine skew of every tile, with the tile's spine-edge insertion read by the clock check
+# (scripts/check_clocks.tcl) on the tile's views at SS and FF.
 TOP_ECO_INPUTS = flow/scripts/top_eco.tcl flow/scripts/top_eco_columns.tcl flow/scripts/top_eco_route.tcl \
   flow/scripts/top_eco_extract.tcl flow/scripts/top_eco_parasitics.tcl flow/scripts/top_eco_measure.tcl \
+  scripts/clock_arrivals.tcl scripts/check_clocks.tcl constraints/lbist_tile_lbist.sdc \
   constraints/lbist_top_lbist.sdc constraints/lbist_top_mbist.sdc constraints/lbist_top_tap.sdc \
   constraints/lbist_top_shift.sdc constraints/lbist_top_capture.sdc constraints/lbist_top_ports.sdc \
   constraints/lbist_top_clocks.sdc constraints/lbist_top_functional.sdc
 TOP_ECO_MODES = lbist mbist tap shift capture
 TOP_ECO_TABLES = $(TOP_RESULTS)/eco_columns
+TOP_ECO_TILE_CLOCKS = $(TOP_RESULTS)/eco_tile_clocks
 $(eval $(call top_stamp,eco,$(TOP_ECO_INPUTS),$(TOP_STAMPS)/route.sha))
 top_eco_extract = $(TOP_ROUTE_ORFS) run RUN_SCRIPT=flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=$(1) \
   ECO_EXTRACT_ODB=$(TOP_RESULTS)/$(2) ECO_EXTRACT_SPEF=$(TOP_RESULTS)/$(3) $(4)
 top_eco_round_once = $(TOP_ROUTE_ORFS) run RUN_SCRIPT=flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=top_eco$(1) \
-  ECO_ROUND=$(1) ECO_INPUT=$(2) ECO_SPEF=$(3) ECO_OUTPUT=$(4) ECO_TABLES=$(TOP_ECO_TABLES)$(1) ECO_REROUTE_ALL=$(5)
+  ECO_ROUND=$(1) ECO_INPUT=$(2) ECO_SPEF=$(3) ECO_OUTPUT=$(4) ECO_TABLES=$(TOP_ECO_TABLES)$(1) ECO_REROUTE_ALL=$(5) \
+  ECO_TILE_CLOCKS=$(TOP_ECO_TILE_CLOCKS)
 # Round 1 moves every column's clock and adds cells along the whole strip, and its incremental
 # detailed route stopped on pins without an access point (DRT-1231) three times on run
 # top-route-10, so it routes every wire again from the guides (ECO_REROUTE_ALL=1). A later round
@@ -190,8 +199,8 @@ top_eco_round_once = $(TOP_ROUTE_ORFS) run RUN_SCRIPT=flow/scripts/top_eco.tcl R
 # every wire after its own timing was read (run top-route-10: hold at SS moved from its aim to
 # -12.9 ps in flat timing), so another round follows it (top-eco below).
 # Arguments: round, input, its parasitics, output. Writes $(TOP_RESULTS)/$(4).full after a route
-# of every wire.
-top_eco_round = rm -f $(TOP_RESULTS)/$(4).access $(TOP_RESULTS)/$(4).full && \
+# of every wire; the round itself writes $(4).unchanged when it changed nothing.
+top_eco_round = rm -f $(TOP_RESULTS)/$(4).access $(TOP_RESULTS)/$(4).full $(TOP_RESULTS)/$(4).unchanged && \
   if [ $(1) = 1 ]; then \
     $(call top_eco_round_once,$(1),$(2),$(3),$(4),1) && touch $(TOP_RESULTS)/$(4).full; \
   elif ! $(call top_eco_round_once,$(1),$(2),$(3),$(4),0); then \
@@ -210,22 +219,57 @@ top_eco_measure = rm -rf $(3) && mkdir -p $(3) && pids= && \
     pids="$$pids $$!"; done; done; \
   status=0; for pid in $$pids; do wait $$pid || status=1; done; \
   if [ $$status != 0 ]; then echo "top eco: a column timing session failed (logs top_eco_measure_*)"; exit 1; fi
+# The worst setup and hold of a database in every mode at both corners, from its tables, into the
+# report (argument: label, tables); the shell variable negative counts the negative figures
+top_eco_timed = negative=0; \
+  for table in $(2)/*_slow.txt $(2)/*_fast.txt; do \
+    setup=; hold=; read -r setup hold < <(awk '$$1 == "worst" { print $$3, $$5 }' $$table) || true; \
+    if [ -z "$$hold" ]; then echo "top eco: no worst slack line in $$table"; exit 1; fi; \
+    printf '  %-8s %-14s setup %8.1f, hold %7.1f\n' $(1) $$(basename $$table .txt) $$setup $$hold | tee -a $(TOP_REPORTS)/top_eco.rpt; \
+    if awk -v s=$$setup -v h=$$hold 'BEGIN { exit !(s < 0 || h < 0) }'; then negative=$$((negative + 1)); fi; \
+  done
 
 .PHONY: top-eco
 top-eco: $(TOP_RESULTS)/5_eco.odb
 
 $(TOP_RESULTS)/5_eco.odb: $(TOP_STAMPS)/eco.sha $(TOP_RESULTS)/5_route_routed.odb
-	rm -f $@ $(TOP_RESULTS)/5_eco[1-9].* $(TOP_REPORTS)/top_eco.rpt
+	rm -rf $@ $(TOP_RESULTS)/5_eco[1-9].* $(TOP_REPORTS)/top_eco.rpt $(TOP_ECO_TILE_CLOCKS)
+	# The tile's spine-edge insertion at SS and FF, by the clock check on the tile's views
+	$(checks_orfs_setup)
+	mkdir -p $(TOP_ECO_TILE_CLOCKS)
+	tile_lefs="$$(orfs_value $$tile_config print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS)"
+	for corner in SS FF; do
+	  case $$corner in SS) side=slow ;; FF) side=fast ;; esac
+	  CHECK_LEVEL=tile CHECK_CORNER=$$corner CHECK_DESIGN=$(TOP_TILE_VIEWS)/lbist_tile.v \
+	    CHECK_SPEF=$(TOP_TILE_VIEWS)/lbist_tile_$$side.spef \
+	    CHECK_LIBS="$$(orfs_value $$tile_config $$(library_list $$corner))" CHECK_LEFS="$$tile_lefs" \
+	    CHECK_SDC=constraints/lbist_tile_lbist.sdc CHECK_REPORT=$(TOP_ECO_TILE_CLOCKS)/clocks_tile_$$corner.rpt \
+	    FLOW_HOME=$(FLOW_HOME) $(CHECKS_OPENROAD) scripts/check_clocks.tcl > $(TOP_ECO_TILE_CLOCKS)/clocks_tile_$$corner.log 2>&1 \
+	    || { tail -20 $(TOP_ECO_TILE_CLOCKS)/clocks_tile_$$corner.log; echo "top eco: the tile's clock check failed at $$corner"; exit 1; }
+	  grep "^check_clocks tile $$corner: [0-9]* spine-edge" $(TOP_ECO_TILE_CLOCKS)/clocks_tile_$$corner.log
+	done
 	$(call top_eco_extract,top_eco_extract,5_route_routed.odb,5_route_routed.spef)
 	$(call top_eco_measure,5_route_routed.odb,5_route_routed.spef,$(TOP_ECO_TABLES)1)
 	$(call top_eco_round,1,5_route_routed.odb,5_route_routed.spef,5_eco1.odb)
-	round=1; while [ -f $(TOP_RESULTS)/5_eco$$round.odb.full ] && [ $$round -lt 4 ]; do \
-	  last=$$round; round=$$((round + 1)); \
-	  $(call top_eco_extract,top_eco_extract$$last,5_eco$$last.odb,5_eco$$last.spef,ECO_EXTRACT_REPORT=$(TOP_REPORTS)/top_eco.rpt ECO_EXTRACT_LABEL=round$$last) || exit 1; \
-	  $(call top_eco_measure,5_eco$$last.odb,5_eco$$last.spef,$(TOP_ECO_TABLES)$$round) || exit 1; \
-	  $(call top_eco_round,$$round,5_eco$$last.odb,5_eco$$last.spef,5_eco$$round.odb) || exit 1; \
-	done; \
-	if [ -f $(TOP_RESULTS)/5_eco$$round.odb.full ]; then echo "top eco: round $$round routed every wire, and no round followed it" | tee -a $(TOP_REPORTS)/top_eco.rpt; fi; \
+	round=1
+	while true; do
+	  if [ -f $(TOP_RESULTS)/5_eco$$round.odb.unchanged ]; then
+	    echo "  round $$round wrote its input unchanged: its input's timing stands" | tee -a $(TOP_REPORTS)/top_eco.rpt
+	    break
+	  fi
+	  next=$$((round + 1))
+	  $(call top_eco_extract,top_eco_extract$$round,5_eco$$round.odb,5_eco$$round.spef,ECO_EXTRACT_REPORT=$(TOP_REPORTS)/top_eco.rpt ECO_EXTRACT_LABEL=round$$round) || exit 1
+	  $(call top_eco_measure,5_eco$$round.odb,5_eco$$round.spef,$(TOP_ECO_TABLES)$$next) || exit 1
+	  echo "round $$round result, timed in every mode:" >> $(TOP_REPORTS)/top_eco.rpt
+	  $(call top_eco_timed,round$$round,$(TOP_ECO_TABLES)$$next)
+	  if [ ! -f $(TOP_RESULTS)/5_eco$$round.odb.full ] && [ $$negative = 0 ]; then break; fi
+	  if [ $$round -ge 4 ]; then
+	    echo "top eco: round $$round $$( [ -f $(TOP_RESULTS)/5_eco$$round.odb.full ] && echo 'routed every wire' || echo 'left negative slack'), and no round followed it; its timing is above" | tee -a $(TOP_REPORTS)/top_eco.rpt
+	    break
+	  fi
+	  $(call top_eco_round,$$next,5_eco$$round.odb,5_eco$$round.spef,5_eco$$next.odb) || exit 1
+	  round=$$next
+	done
 	cp $(TOP_RESULTS)/5_eco$$round.odb $@
 	$(call top_eco_extract,top_eco_after,5_eco.odb,5_eco.spef,ECO_EXTRACT_REPORT=$(TOP_REPORTS)/top_eco.rpt ECO_EXTRACT_LABEL=after)
 	@cat $(TOP_REPORTS)/top_eco.rpt

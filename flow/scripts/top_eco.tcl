@@ -137,8 +137,12 @@ if {$round == 1} {
   # Tile columns: choose from the tables of the mode and corner sessions (top_eco_measure.tcl), then
   # edit with every present cell held in place. The views' margin is round 2's; the repair credit
   # is about two of the delay buffers below (a BUFx2 added 16.4 ps of hold at SS in run top-eco-4).
+  # The spine skew is held 5 ps inside the clock check's bound (0.2 x period - 27 ps), for the
+  # difference between this flow's extraction and sign-off's parasitics, which the check reads.
+  set skew_bound [expr {0.2 * [sta::time_sta_ui [[sta::find_clock core_clk] period]] - 27.0 - 5.0}]
+  puts $::report [format "  spine skew held to %.1f ps (the clock check's bound less 5 ps)" $skew_bound]
   eco_columns_choose $::env(ECO_TABLES) {lbist mbist tap shift capture} $hold_aim $setup_margin \
-    [dict create slow 23 fast 10] [dict create slow 30 fast 15]
+    [dict create slow 23 fast 10] [dict create slow 30 fast 15] $skew_bound
   eco_begin
   eco_columns_edit
   eco_slack "columns"
@@ -159,6 +163,8 @@ if {$round == 1} {
     puts $::report "  nothing under the aims that this round can mend (setup 0, hold as below): input written unchanged, no route"
     close $::report
     file copy -force $::env(RESULTS_DIR)/$::env(ECO_INPUT) $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+    # The stage reads this mark: the timing of this round's input stands for its output
+    close [open $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).unchanged w]
     exit
   }
   eco_begin

@@ -23,6 +23,15 @@
 # per arc and read those paths optimistic (runs/top_eco_4.rst); hold at the spine ports, whose
 # paths the top's own hold repair can lengthen, to the hold aim less a repair credit.
 #
+# Spine skew: the clock check (scripts/check_clocks.tcl) bounds the skew between each tile's
+# spine-edge registers and the top's registers beside it at 0.2 x period - 27 ps (150.8 ps). On run
+# top-route-10 tile 7's was 160.9 ps at SS, after a choice that did not weigh it. The lbist
+# sessions measure each tile's clock pin and the top's registers at its spine edge as that check
+# does; the tile's own spine-edge insertion comes from the clock check run on the tile's views
+# (ECO_TILE_CLOCKS). A tile that clocks earlier by x moves its spine-edge registers x earlier, so
+# each tile's skew at both corners enters the choice as one more margin: the bound less a guard,
+# less the predicted skew.
+#
 # Edit (eco_columns_edit): present cells stay where they are, new cells go beside the cell that
 # they follow, and a column's cells all take the chosen flavour.
 
@@ -47,6 +56,9 @@ proc column_kinds {column} {
   return $kinds
 }
 set ::kind_sign [dict create cluster_in 1 cluster_out -1 spine_in 1 spine_out -1]
+
+# The clock check's procedures: spread, rise_arrival, register_arrivals, spine_neighbour_arrivals
+source scripts/clock_arrivals.tcl
 
 # The chain of column delay cells, nearest the tiles last, or the root delay cells
 proc delay_cells {pattern} {
@@ -126,6 +138,20 @@ proc eco_columns_measure {mode corner table} {
       [get_full_name [get_property $path startpoint]]]
   }
   if {$mode eq "lbist"} {
+    # Spine skew: each tile's clock pin and the top's registers at its spine edge, measured as the
+    # clock check measures them (scripts/clock_arrivals.tcl)
+    set arrivals [register_arrivals unreached]
+    foreach column $::columns {
+      foreach tile [column_tiles $column] {
+        set pin_arrival [rise_arrival [get_pins $tile/core_clk]]
+        set top_arrivals [spine_neighbour_arrivals $tile $arrivals]
+        if {$pin_arrival eq "" || ![llength $top_arrivals]} {
+          error "top eco clock: no clock arrival at $tile/core_clk or at the top's registers beside it"
+        }
+        lassign [spread $top_arrivals] low - high
+        puts $out [format "spine %d %s %.1f %.1f %.1f %d" $column $tile $pin_arrival $low $high [llength $top_arrivals]]
+      }
+    }
     set root_cells [delay_cells top_clock_root_delay_*]
     if {![llength $root_cells]} {
       error "top eco clock: no root delay cells"
@@ -173,6 +199,7 @@ proc read_tables {dir modes} {
   set ::stage [dict create]
   set ::root_delay [dict create]
   set ::present [dict create]
+  set ::spine [dict create]
   foreach corner {slow fast} {
     foreach mode $modes {
       set table [file join $dir ${mode}_$corner.txt]
@@ -201,6 +228,10 @@ proc read_tables {dir modes} {
             lassign $line - column count flavour
             dict set ::present $column [list $count $flavour]
           }
+          spine {
+            lassign $line - column tile pin_arrival low high
+            dict lappend ::spine [list $column $corner] [list $tile $pin_arrival $low $high]
+          }
         }
       }
       close $source
@@ -208,8 +239,49 @@ proc read_tables {dir modes} {
   }
 }
 
-proc eco_columns_choose {dir modes hold_aim setup_aim view_margin repair_credit} {
+# The tile's spine-edge insertion at each corner, from the clock check's tile reports
+# (clocks_tile_SS.rpt and clocks_tile_FF.rpt in ECO_TILE_CLOCKS)
+proc read_tile_spine_edge {dir} {
+  set ::tile_spine_edge [dict create]
+  foreach corner {slow fast} label {SS FF} {
+    set file [file join $dir clocks_tile_$label.rpt]
+    if {![file exists $file]} {
+      error "top eco clock: no tile clock report $file"
+    }
+    set source [open $file]
+    foreach line [split [read $source] "\n"] {
+      if {[lindex $line 0] eq "spine_edge" && [lindex $line 1] eq $label} {
+        dict set ::tile_spine_edge $corner [list [lindex $line 2] [lindex $line 4]]
+      }
+    }
+    close $source
+    if {![dict exists $::tile_spine_edge $corner]} {
+      error "top eco clock: no $label spine-edge line in $file"
+    }
+  }
+}
+
+# Spine skew of a tile whose clock moves earlier by earlier ps: the larger of the top's latest
+# register after the tile's earliest spine-edge register and the tile's latest before the top's
+# earliest, as the clock check reads it
+proc tile_spine_skew {entry corner earlier} {
+  lassign $entry tile pin_arrival low high
+  lassign [dict get $::tile_spine_edge $corner] inside_low inside_high
+  set first [expr {$pin_arrival - $earlier + $inside_low}]
+  set last [expr {$pin_arrival - $earlier + $inside_high}]
+  return [expr {max($high - $first, $last - $low)}]
+}
+
+proc eco_columns_choose {dir modes hold_aim setup_aim view_margin repair_credit skew_bound} {
   read_tables $dir $modes
+  read_tile_spine_edge $::env(ECO_TILE_CLOCKS)
+  foreach column $::columns {
+    foreach corner {slow fast} {
+      if {![dict exists $::spine [list $column $corner]]} {
+        error "top eco clock: no spine skew figures of column $column at $corner in the lbist tables"
+      }
+    }
+  }
   foreach corner {slow fast} {
     if {![dict exists $::root_delay $corner]} {
       error "top eco clock: no root delay at $corner in the lbist tables"
@@ -274,6 +346,13 @@ proc eco_columns_choose {dir modes hold_aim setup_aim view_margin repair_credit}
       [expr {$check eq "min" ? "hold" : "setup"}] $slack $mode $pin]
     puts $::report $line
   }
+  dict for {key entries} $::spine {
+    lassign $key column corner
+    foreach entry $entries {
+      puts $::report [format "  before column %d spine skew %-4s %s %7.1f  (bound %.1f)" $column $corner \
+        [lindex $entry 0] [tile_spine_skew $entry $corner 0.0] $skew_bound]
+    }
+  }
   flush $::report
 
   # Margin of one entry after a change that makes the column's tiles clock earlier by earlier ps
@@ -314,7 +393,8 @@ proc eco_columns_choose {dir modes hold_aim setup_aim view_margin repair_credit}
     return $earlier
   }
   proc column_worst {column option root_added} {
-    upvar hold_aim hold_aim setup_aim setup_aim view_margin view_margin repair_credit repair_credit
+    upvar hold_aim hold_aim setup_aim setup_aim view_margin view_margin repair_credit repair_credit \
+      skew_bound skew_bound
     set worst ""
     dict for {key found} $::slack_worst {
       lassign $key entry_column kind corner check
@@ -323,6 +403,15 @@ proc eco_columns_choose {dir modes hold_aim setup_aim view_margin repair_credit}
         [option_earlier $column $option $root_added $corner]]
       if {$worst eq "" || $value < $worst} {
         set worst $value
+      }
+    }
+    foreach corner {slow fast} {
+      set earlier [option_earlier $column $option $root_added $corner]
+      foreach entry [dict get $::spine [list $column $corner]] {
+        set value [expr {$skew_bound - [tile_spine_skew $entry $corner $earlier]}]
+        if {$worst eq "" || $value < $worst} {
+          set worst $value
+        }
       }
     }
     return $worst
@@ -362,6 +451,14 @@ proc eco_columns_choose {dir modes hold_aim setup_aim view_margin repair_credit}
       set slack [expr {[lindex $found 0] + [dict get $::kind_sign $kind] * ($check eq "min" ? 1 : -1) * $earlier}]
       puts $::report [format "  predicted column %d %-11s %-4s %-5s %7.1f (margin %6.1f)" $column $kind $corner \
         [expr {$check eq "min" ? "hold" : "setup"}] $slack [entry_margin $kind $corner $check [lindex $found 0] $earlier]]
+    }
+    foreach corner {slow fast} {
+      set earlier [option_earlier $column [lindex $::choice $column] $::root_added $corner]
+      foreach entry [dict get $::spine [list $column $corner]] {
+        set skew [tile_spine_skew $entry $corner $earlier]
+        puts $::report [format "  predicted column %d spine skew %-4s %s %7.1f (margin %6.1f)" $column $corner \
+          [lindex $entry 0] $skew [expr {$skew_bound - $skew}]]
+      }
     }
   }
   flush $::report

@@ -127,14 +127,23 @@ foreach {chains half} [list $north [lrange $by_height 0 [expr {$split - 1}]] $so
 }
 
 # Order each segment by clock tree, then from east to west towards the tiles. A lockup latch
-# follows the last flop of each clock tree's group, so no group ends on a synchronizer's first
-# stage: sign-off's crossings check requires that stage to feed one flop of its own clock and
-# nothing else, and on run top-route-10 the first group of chain 0 ended on the TAP crossing's
-# first stage, ahead of scan_lockup_0_0.
-set avoid_last $::env(SCAN_AVOID_LAST)
-proc avoid_last_order {group pattern} {
+# follows the last flop of each clock tree's group, so no group ends on a stage of any
+# synchronizer (SCAN_AVOID_LAST, a list of name patterns): sign-off's crossings check requires a
+# first stage to feed one flop of its own clock and nothing else, and on run top-route-10 the first
+# group of chain 0 ended on the TAP crossing's first stage, ahead of scan_lockup_0_0. Second stages
+# are kept off the group ends too.
+set ::scan_avoid_last $::env(SCAN_AVOID_LAST)
+proc avoid_match {name} {
+  foreach pattern $::scan_avoid_last {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc avoid_last_order {group} {
   set last [llength $group]
-  while {$last > 1 && [string match $pattern [[lindex $group [expr {$last - 1}] 0] getName]]} {
+  while {$last > 1 && [avoid_match [[lindex $group [expr {$last - 1}] 0] getName]]} {
     incr last -1
   }
   if {$last == 0} {
@@ -143,6 +152,8 @@ proc avoid_last_order {group pattern} {
   return [concat [lrange $group 0 [expr {$last - 2}]] [lrange $group $last end] \
     [list [lindex $group [expr {$last - 1}]]]]
 }
+set stages [llength [lmap flop $flops { if {![avoid_match [[lindex $flop 0] getName]]} continue; set flop }]]
+puts "Scan segments: $stages of the top flops are synchronizer stages ($::scan_avoid_last), kept off the group ends"
 dict for {chain band} $members {
   set ordered {}
   foreach root $clock_roots {
@@ -152,7 +163,7 @@ dict for {chain band} $members {
         lappend group $flop
       }
     }
-    lappend ordered {*}[avoid_last_order [lsort -integer -decreasing -index 1 $group] $avoid_last]
+    lappend ordered {*}[avoid_last_order [lsort -integer -decreasing -index 1 $group]]
   }
   dict set members $chain $ordered
 }
@@ -181,6 +192,13 @@ proc add_lockup {name root from_net near} {
   return $out
 }
 
+# The flow stops if a group still ends on a synchronizer stage
+proc check_group_end {chain inst} {
+  if {[avoid_match [$inst getName]]} {
+    utl::error FLW 933 "Scan: a clock tree's group of segment $chain ends on the synchronizer stage [$inst getName]."
+  }
+}
+
 # Wire each segment: the net from scan_in to the flops QN to SI, a lockup latch at each change of
 # clock tree and at the end, and on into the tile pin
 set definitions [dict create]
@@ -194,6 +212,7 @@ foreach entry $entries {
   foreach flop [dict get $members $chain] {
     lassign $flop inst x y root
     if {$previous_root ne "" && $root ne $previous_root} {
+      check_group_end $chain $previous_inst
       set previous [add_lockup "scan_lockup_${chain}_$latches" $previous_root $previous [list $x $y]]
       lappend listing "lockup scan_lockup_${chain}_$latches $previous_root"
       incr latches
@@ -205,8 +224,10 @@ foreach entry $entries {
       [$inst findITerm QN] connect $previous
     }
     set previous_root $root
+    set previous_inst $inst
     lappend listing "  [$inst getName]"
   }
+  check_group_end $chain $previous_inst
   set previous [add_lockup "scan_lockup_${chain}_$latches" $previous_root $previous \
     [centre_of [$tile_pin getInst]]]
   lappend listing "lockup scan_lockup_${chain}_$latches $previous_root"

@@ -55,7 +55,8 @@ export SCAN_CHAINS = 16
 export SCAN_ENABLE_PORT = scan_en
 export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_R
 export SCAN_BUFFER_CELL = BUFx4_ASAP7_75t_R
-export SCAN_AVOID_LAST = *first_stage
+# Synchronizer stages, kept off the end of each clock tree's group in a segment
+export SCAN_AVOID_LAST = *first_stage *second_stage
 export SCAN_CLOCK_ROOTS = tck_tree hclk_tree core_clk
 export SCAN_DEFINITION_FILE = $(WORK_HOME)/scan/lbist_top_chains.txt
 
