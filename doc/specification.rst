@@ -241,12 +241,26 @@ Clock trees
    once routed (run top-eco-3: three hold paths read +7.1 ps before the
    route and -7.4 ps after it). Round 2 therefore repairs setup and hold
    again on round 1's extracted wires, and routes only if something lies
-   under its aims, incrementally; a pin without an access point sends it
+   under its aims, incrementally. A pin without an access point sends it
    round once more with that pin's net rerouted too, and then once with
-   every wire routed again. A round that routed every wire is followed by
-   another on its extraction, up to round 4, since such a route moves what
-   the round timed (run top-route-10: a spine output held to its aim read
-   -12.9 ps of hold at SS in flat timing afterwards).
+   every wire routed again. Every round's result is extracted and timed in
+   all five modes at SS and FF before the stage goes on, and its worst
+   setup and hold go into the stage's report. A round that routed every
+   wire or left a negative slack is followed by another, up to round 4,
+   because a route of every wire moves what the round timed (run
+   top-route-10: a spine output held to its aim read -12.9 ps of hold at SS
+   in flat timing afterwards). The stage ends after a round that routed
+   only what it changed and left no negative slack, or that changed
+   nothing.
+
+   The column choice also holds every tile's spine skew 5 ps inside the
+   clock check's bound of 150.8 ps (0.2 x period - 27 ps), at SS and FF.
+   The lbist sessions measure each tile's clock pin and the top's registers
+   at its spine edge as the clock check does, and the tile's own spine-edge
+   insertion comes from the clock check on the tile's views. Run
+   top-route-10's choice did not weigh the skew and left tile 7 at
+   160.9 ps at SS, with the stage registers beside it at the far end of the
+   top's tree.
 
    The tile's flow holds its cluster inputs 35 ps beyond their budget, in
    the flow's constraints only, which widens the end columns' window
@@ -668,6 +682,11 @@ short edges and the strip's ends, and stays out of the spine channel.
 A lockup latch (DLLx1) ends every tile chain and every top segment that
 enters a tile, and stands at every clock-domain change inside a top segment.
 The top's repair may size a lockup latch up (six DLLx2 in run top-route-4).
+No stage of a synchronizer is the last flop before a lockup latch, because
+the crossings check of sign-off requires a first stage to feed one flop of its
+own clock and nothing else. The stitch at each level moves the last other flop
+of the group to its end, and stops with an error if a group still ends on a
+synchronizer stage. The tile has no synchronizer at present.
 Three registers of the TAP are not swapped and stay off the chains: the
 falling-edge ``tdo`` register, whose scan twin has only a QN output, and the
 flag and the falling-edge ``tdo_en`` register that ``trst_n`` reaches
