@@ -436,3 +436,41 @@ with this bench (``--only coverage -j 4``, 113 s) is 98.28% of lines and
 Not run on this bench: the command's ``gatesim`` check (every run on the
 synthesized and final netlists). This session's build folder held no top
 netlist, and the next full sign-off runs it.
+
+Routes to the bar tried at commit d2f2f55
+-----------------------------------------
+
+The top's figure stays at 24 of 30, two short of the bar and one short of
+the 25 of 30 that the RTL before f7f4efe reached. The RTL and the draw are
+not changed, and three routes to a better figure were tried.
+
+* A monitor of the tiles' own port rules at the top. *Interface* states that
+  ``sig_data`` is 0 in every cycle in which ``sig_valid`` is low and that
+  ``sig_valid`` is high for W/16 + 1 consecutive cycles of a readout.
+  Survivors 3 and 26 break these rules at the ports of ``u_tile4`` and
+  ``u_tile6``. A probe that only reads ``dut.u_tileN.sig_valid`` and the
+  tiles' reset ports, in a scratch copy of the bench, fails the command's
+  design check (``--only design``)::
+
+      FAIL  design       13 of 14 items passed, 1 s
+              fail bench/inside: 16 places where the bench reaches inside the design: tb/lbist_top_tb.sv:2407 dut.u_tile7, ...
+
+  The command's bench may read only the top's ports, and a tile's ports are
+  inside the top. The monitor was therefore not added.
+* A core reset during a readout. With the same probe, every fall of a tile's
+  reset port in the twelve runs came with all eight ``sig_valid`` low (15 in
+  ``reset_core``, one at power-on in each other run), so no run resets the
+  core during a readout. The earlier sweep of the core reset across a
+  readout (40 runs) passed with survivors 3 and 26 applied, since the
+  scheduler's compare window closes first, so such a phase would not
+  change the figure and was not added.
+* More time for the command's equivalence proofs. With the top's patience
+  raised from 6 to 20 in a scratch copy (``--only mutants -j 5``, 650 s),
+  the draw, the verdict and the seven survivors were the same. The proofs
+  run under a fixed CPU limit of 20 s (``prlimit --cpu=20`` in each
+  ``proofs/proofN.log.cmd``) at both settings, so the patience does not
+  reach them.
+
+Each survivor is therefore read as above: none changes a top output under
+any input with ``scan_en`` and ``test_mode`` at 0, and the tile bench
+catches the kinds that lie in the tiles.
