@@ -59,6 +59,17 @@ Runs
      - 0 router markers
      - 4,075
      - tile_route_2.rst
+   * - tile-route-4
+     - tile
+     - d2f2f55
+     - routed, GDS, signed off
+     - +34.9
+     - 0
+     - +42.4 (FF +12.1)
+     - 0
+     - 0 router markers
+     - 4,173
+     - tile_route_4.rst
    * - top-place-1
      - top
      - 9bd344b

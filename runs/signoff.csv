@@ -4,18 +4,18 @@ lbist_tile,bench_group_to_output_cycles,4
 lbist_tile,bench_other_idle_cycles,0
 lbist_tile,bench_readout_start_cycles,12
 lbist_tile,bench_switch_idle_cycles,0
-lbist_tile,cell_area_um2,4074.8
+lbist_tile,cell_area_um2,4173.38
 lbist_tile,core_area_um2,6493.93
 lbist_tile,die_area_um2,6903.34
 lbist_tile,excepted_endpoints,0
 lbist_tile,exceptions,4
-lbist_tile,hold_slack_ns,0.012105
+lbist_tile,hold_slack_ns,0.012084
 lbist_tile,period_ns,0.8888
-lbist_tile,power_mw,15.6217
-lbist_tile,setup_slack_ns,0.071178
+lbist_tile,power_mw,15.9919
+lbist_tile,setup_slack_ns,0.034921
 lbist_tile,synth_cells,18174
 lbist_tile,timed_endpoints,25720
-lbist_tile,wire_length_um,137426
+lbist_tile,wire_length_um,142921
 lbist_top,bench_other_idle_cycles,0
 lbist_top,bench_peak_end_ns,4600
 lbist_top,bench_peak_start_ns,1152
