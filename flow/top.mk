@@ -259,9 +259,9 @@ $(TOP_RESULTS)/5_eco.odb: $(TOP_STAMPS)/eco.sha $(TOP_RESULTS)/5_route_routed.od
 	  fi
 	  next=$$((round + 1))
 	  $(call top_eco_extract,top_eco_extract$$round,5_eco$$round.odb,5_eco$$round.spef,ECO_EXTRACT_REPORT=$(TOP_REPORTS)/top_eco.rpt ECO_EXTRACT_LABEL=round$$round) || exit 1
-	  $(call top_eco_measure,5_eco$$round.odb,5_eco$$round.spef,$(TOP_ECO_TABLES)$$next) || exit 1
+	  $(call top_eco_measure,5_eco$$round.odb,5_eco$$round.spef,$(TOP_ECO_TABLES)$${next}) || exit 1
 	  echo "round $$round result, timed in every mode:" >> $(TOP_REPORTS)/top_eco.rpt
-	  $(call top_eco_timed,round$$round,$(TOP_ECO_TABLES)$$next)
+	  $(call top_eco_timed,round$$round,$(TOP_ECO_TABLES)$${next})
 	  if [ ! -f $(TOP_RESULTS)/5_eco$$round.odb.full ] && [ $$negative = 0 ]; then break; fi
 	  if [ $$round -ge 4 ]; then
 	    echo "top eco: round $$round $$( [ -f $(TOP_RESULTS)/5_eco$$round.odb.full ] && echo 'routed every wire' || echo 'left negative slack'), and no round followed it; its timing is above" | tee -a $(TOP_REPORTS)/top_eco.rpt
