@@ -3,8 +3,16 @@
 # Load the globally routed top at both corners
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
-set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+
+# Read the lbist constraints again, as the repair steps and sign-off do. The written SDC keeps the
+# port budgets' reference register that the tree step chose on its own tree, and on run
+# top-route-11 that register clocked about 80 ps after the registers' mean once the global-route
+# balance had added its delay cells: the cluster inputs read -75.8 ps of setup at SS against it
+# and -5.6 ps against the register at the mean.
+set ::clock_tree_built 1
+source $::env(TOP_CTS_SDC)
+set_propagated_clock [all_clocks]
 
 # Read the overflow from the router's last congestion table
 set log [open $::env(LOG_DIR)/5_1_grt.log]
