@@ -184,6 +184,7 @@ TOP_ECO_INPUTS = flow/scripts/top_eco.tcl flow/scripts/top_eco_columns.tcl flow/
 TOP_ECO_MODES = lbist mbist tap shift capture
 TOP_ECO_TABLES = $(TOP_RESULTS)/eco_columns
 TOP_ECO_TILE_CLOCKS = $(TOP_RESULTS)/eco_tile_clocks
+TOP_ECO_DONE = $(TOP_RESULTS)/eco_done
 $(eval $(call top_stamp,eco,$(TOP_ECO_INPUTS),$(TOP_STAMPS)/route.sha))
 top_eco_extract = $(TOP_ROUTE_ORFS) run RUN_SCRIPT=flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=$(1) \
   ECO_EXTRACT_ODB=$(TOP_RESULTS)/$(2) ECO_EXTRACT_SPEF=$(TOP_RESULTS)/$(3) $(4)
@@ -233,12 +234,25 @@ top_eco_timed = negative=0; \
 top-eco: $(TOP_RESULTS)/5_eco.odb
 
 $(TOP_RESULTS)/5_eco.odb: $(TOP_STAMPS)/eco.sha $(TOP_RESULTS)/5_route_routed.odb
-	rm -rf $@ $(TOP_RESULTS)/5_eco[1-9].* $(TOP_REPORTS)/top_eco.rpt $(TOP_ECO_TILE_CLOCKS)
-	# The tile's spine-edge insertion at SS and FF, by the clock check on the tile's views
+	# A stage that was stopped keeps the steps that it finished on the same inputs and routed database
+	key=$$(cat $(TOP_STAMPS)/eco.sha <(sha256sum < $(TOP_RESULTS)/5_route_routed.odb) | sha256sum | cut -d' ' -f1)
+	if [ "$$(cat $(TOP_ECO_DONE)/key 2> /dev/null)" = "$$key" ]; then
+	  echo "top eco: inputs unchanged, resuming after the finished steps: $$(ls $(TOP_ECO_DONE) | grep -v '^key$$' | xargs)"
+	  rm -f $@
+	else
+	  rm -rf $@ $(TOP_RESULTS)/5_eco[1-9].* $(TOP_REPORTS)/top_eco.rpt $(TOP_ECO_TILE_CLOCKS) $(TOP_ECO_DONE)
+	  mkdir -p $(TOP_ECO_DONE)
+	  echo $$key > $(TOP_ECO_DONE)/key
+	fi
+	finished() { [ -f $(TOP_ECO_DONE)/$$1 ]; }
+	mark() { touch $(TOP_ECO_DONE)/$$1; }
+
+	# Read the tile's spine-edge insertion at SS and FF by the clock check on the tile's views
 	$(checks_orfs_setup)
 	mkdir -p $(TOP_ECO_TILE_CLOCKS)
 	tile_lefs="$$(orfs_value $$tile_config print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS)"
 	for corner in SS FF; do
+	  finished tile_clocks_$$corner && continue
 	  case $$corner in SS) side=slow ;; FF) side=fast ;; esac
 	  CHECK_LEVEL=tile CHECK_CORNER=$$corner CHECK_DESIGN=$(TOP_TILE_VIEWS)/lbist_tile.v \
 	    CHECK_SPEF=$(TOP_TILE_VIEWS)/lbist_tile_$$side.spef \
@@ -247,10 +261,15 @@ $(TOP_RESULTS)/5_eco.odb: $(TOP_STAMPS)/eco.sha $(TOP_RESULTS)/5_route_routed.od
 	    FLOW_HOME=$(FLOW_HOME) $(CHECKS_OPENROAD) scripts/check_clocks.tcl > $(TOP_ECO_TILE_CLOCKS)/clocks_tile_$$corner.log 2>&1 \
 	    || { tail -20 $(TOP_ECO_TILE_CLOCKS)/clocks_tile_$$corner.log; echo "top eco: the tile's clock check failed at $$corner"; exit 1; }
 	  grep "^check_clocks tile $$corner: [0-9]* spine-edge" $(TOP_ECO_TILE_CLOCKS)/clocks_tile_$$corner.log
+	  mark tile_clocks_$$corner
 	done
-	$(call top_eco_extract,top_eco_extract,5_route_routed.odb,5_route_routed.spef)
-	$(call top_eco_measure,5_route_routed.odb,5_route_routed.spef,$(TOP_ECO_TABLES)1)
-	$(call top_eco_round,1,5_route_routed.odb,5_route_routed.spef,5_eco1.odb)
+
+	# Round 1 on the routed database
+	finished extract0 || { $(call top_eco_extract,top_eco_extract,5_route_routed.odb,5_route_routed.spef) && mark extract0; }
+	finished measure1 || { $(call top_eco_measure,5_route_routed.odb,5_route_routed.spef,$(TOP_ECO_TABLES)1) && mark measure1; }
+	finished round1 || { $(call top_eco_round,1,5_route_routed.odb,5_route_routed.spef,5_eco1.odb) && mark round1; }
+
+	# Time each round's result in every mode, then decide on another round
 	round=1
 	while true; do
 	  if [ -f $(TOP_RESULTS)/5_eco$$round.odb.unchanged ]; then
@@ -258,16 +277,19 @@ $(TOP_RESULTS)/5_eco.odb: $(TOP_STAMPS)/eco.sha $(TOP_RESULTS)/5_route_routed.od
 	    break
 	  fi
 	  next=$$((round + 1))
-	  $(call top_eco_extract,top_eco_extract$$round,5_eco$$round.odb,5_eco$$round.spef,ECO_EXTRACT_REPORT=$(TOP_REPORTS)/top_eco.rpt ECO_EXTRACT_LABEL=round$$round) || exit 1
-	  $(call top_eco_measure,5_eco$$round.odb,5_eco$$round.spef,$(TOP_ECO_TABLES)$${next}) || exit 1
-	  echo "round $$round result, timed in every mode:" >> $(TOP_REPORTS)/top_eco.rpt
+	  finished extract$$round || { $(call top_eco_extract,top_eco_extract$$round,5_eco$$round.odb,5_eco$$round.spef,ECO_EXTRACT_REPORT=$(TOP_REPORTS)/top_eco.rpt ECO_EXTRACT_LABEL=round$$round) && mark extract$$round; } || exit 1
+	  if ! finished measure$$next; then
+	    $(call top_eco_measure,5_eco$$round.odb,5_eco$$round.spef,$(TOP_ECO_TABLES)$${next}) || exit 1
+	    echo "round $$round result, timed in every mode:" >> $(TOP_REPORTS)/top_eco.rpt
+	    mark measure$$next
+	  fi
 	  $(call top_eco_timed,round$$round,$(TOP_ECO_TABLES)$${next})
 	  if [ ! -f $(TOP_RESULTS)/5_eco$$round.odb.full ] && [ $$negative = 0 ]; then break; fi
 	  if [ $$round -ge 4 ]; then
 	    echo "top eco: round $$round $$( [ -f $(TOP_RESULTS)/5_eco$$round.odb.full ] && echo 'routed every wire' || echo 'left negative slack'), and no round followed it; its timing is above" | tee -a $(TOP_REPORTS)/top_eco.rpt
 	    break
 	  fi
-	  $(call top_eco_round,$$next,5_eco$$round.odb,5_eco$$round.spef,5_eco$$next.odb) || exit 1
+	  finished round$$next || { $(call top_eco_round,$$next,5_eco$$round.odb,5_eco$$round.spef,5_eco$$next.odb) && mark round$$next; } || exit 1
 	  round=$$next
 	done
 	cp $(TOP_RESULTS)/5_eco$$round.odb $@
