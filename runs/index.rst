@@ -334,3 +334,14 @@ Runs
      - 0 router markers
      - not recorded
      - tile_input_margin.rst
+   * - top-route-11
+     - top
+     - cec7fc7 to 216e85d
+     - routed; ECO round 1
+     - -5.6 (global route)
+     - -29.0
+     - +11.1 (FF +10.0)
+     - 0
+     - 0 router markers
+     - not read
+     - top_route_11.rst
