@@ -190,7 +190,7 @@ top_eco_extract = $(TOP_ROUTE_ORFS) run RUN_SCRIPT=flow/scripts/top_eco_extract.
   ECO_EXTRACT_ODB=$(TOP_RESULTS)/$(2) ECO_EXTRACT_SPEF=$(TOP_RESULTS)/$(3) $(4)
 top_eco_round_once = $(TOP_ROUTE_ORFS) run RUN_SCRIPT=flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=top_eco$(1) \
   ECO_ROUND=$(1) ECO_INPUT=$(2) ECO_SPEF=$(3) ECO_OUTPUT=$(4) ECO_TABLES=$(TOP_ECO_TABLES)$(1) ECO_REROUTE_ALL=$(5) \
-  ECO_TILE_CLOCKS=$(TOP_ECO_TILE_CLOCKS)
+  ECO_TILE_CLOCKS=$(TOP_ECO_TILE_CLOCKS) ECO_COLUMNS_AGAIN=$${columns_again:-0}
 # Round 1 moves every column's clock and adds cells along the whole strip, and its incremental
 # detailed route stopped on pins without an access point (DRT-1231) three times on run
 # top-route-10, so it routes every wire again from the guides (ECO_REROUTE_ALL=1). A later round
@@ -289,6 +289,9 @@ $(TOP_RESULTS)/5_eco.odb: $(TOP_STAMPS)/eco.sha $(TOP_RESULTS)/5_route_routed.od
 	    echo "top eco: round $$round $$( [ -f $(TOP_RESULTS)/5_eco$$round.odb.full ] && echo 'routed every wire' || echo 'left negative slack'), and no round followed it; its timing is above" | tee -a $(TOP_REPORTS)/top_eco.rpt
 	    break
 	  fi
+	  # A round after a route of every wire chooses the tile columns again
+	  columns_again=0
+	  if [ -f $(TOP_RESULTS)/5_eco$$round.odb.full ]; then columns_again=1; fi
 	  finished round$$next || { $(call top_eco_round,$$next,5_eco$$round.odb,5_eco$$round.spef,5_eco$$next.odb) && mark round$$next; } || exit 1
 	  round=$$next
 	done

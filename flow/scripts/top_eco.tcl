@@ -133,16 +133,34 @@ proc eco_worst {} {
   return $worst
 }
 
-if {$round == 1} {
-  # Tile columns: choose from the tables of the mode and corner sessions (top_eco_measure.tcl), then
-  # edit with every present cell held in place. The views' margin is round 2's; the repair credit
-  # is about two of the delay buffers below (a BUFx2 added 16.4 ps of hold at SS in run top-eco-4).
-  # The spine skew is held 5 ps inside the clock check's bound (0.2 x period - 27 ps), for the
-  # difference between this flow's extraction and sign-off's parasitics, which the check reads.
+# Tile columns: choose from the tables of the mode and corner sessions (top_eco_measure.tcl), then
+# edit with every present cell held in place. The views' margin is round 2's; the repair credit is
+# about two of the delay buffers below (a BUFx2 added 16.4 ps of hold at SS in run top-eco-4). The
+# spine skew is held 5 ps inside the clock check's bound (0.2 x period - 27 ps), for the difference
+# between this flow's extraction and sign-off's parasitics, which the check reads.
+proc eco_columns {} {
+  upvar hold_aim hold_aim setup_margin setup_margin
   set skew_bound [expr {0.2 * [sta::time_sta_ui [[sta::find_clock core_clk] period]] - 27.0 - 5.0}]
   puts $::report [format "  spine skew held to %.1f ps (the clock check's bound less 5 ps)" $skew_bound]
   eco_columns_choose $::env(ECO_TABLES) {lbist mbist tap shift capture} $hold_aim $setup_margin \
     [dict create slow 23 fast 10] [dict create slow 30 fast 15] $skew_bound
+}
+
+# Whether the choice differs from the tree as it stands
+proc eco_columns_changed {} {
+  if {$::root_added} {
+    return 1
+  }
+  foreach column $::columns {
+    if {[dict exists $::present $column] && [lindex $::choice $column] ne [dict get $::present $column]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+if {$round == 1} {
+  eco_columns
   eco_begin
   eco_columns_edit
   eco_slack "columns"
@@ -159,7 +177,18 @@ if {$round == 1} {
       incr open
     }
   }
-  if {$slow_setup >= 0 && $fast_setup >= 0 && !$open} {
+  # After a route of every wire the columns are chosen again. That route takes every clock wire off
+  # and routes it again, and on run top-route-11 it moved column 0, whose cells round 1 had left
+  # alone, 10.8 ps later at SS: its cluster inputs came out at +1.8 ps of hold at FF on the views,
+  # where round 1 had predicted +9.3 ps. Only the columns can mend those inputs, whose nets are held,
+  # and this round routes only the clock nets that its edit changes.
+  set columns_edit 0
+  if {[info exists ::env(ECO_COLUMNS_AGAIN)] && $::env(ECO_COLUMNS_AGAIN)} {
+    eco_columns
+    set columns_edit [eco_columns_changed]
+    puts $::report "  columns chosen again after a route of every wire: [expr {$columns_edit ? {edited} : {as they stand}}]"
+  }
+  if {$slow_setup >= 0 && $fast_setup >= 0 && !$open && !$columns_edit} {
     puts $::report "  nothing under the aims that this round can mend (setup 0, hold as below): input written unchanged, no route"
     close $::report
     file copy -force $::env(RESULTS_DIR)/$::env(ECO_INPUT) $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
@@ -168,6 +197,10 @@ if {$round == 1} {
     exit
   }
   eco_begin
+  if {$columns_edit} {
+    eco_columns_edit
+    eco_slack "columns"
+  }
 }
 
 puts $::report "  cluster port nets held: [eco_cluster_port_nets_dont_touch 1]"
