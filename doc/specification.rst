@@ -251,7 +251,10 @@ Clock trees
    top-route-10: a spine output held to its aim read -12.9 ps of hold at SS
    in flat timing afterwards). The stage ends after a round that routed
    only what it changed and left no negative slack, or that changed
-   nothing.
+   nothing. The round after a route of every wire also chooses the columns
+   again on its own tables, since that route moves the clock wires too (run
+   top-route-11: column 0, left alone by round 1, came out 10.8 ps later at
+   SS), and routes only the clock nets that its edit changes.
 
    The column choice also holds every tile's spine skew 5 ps inside the
    clock check's bound of 150.8 ps (0.2 x period - 27 ps), at SS and FF.

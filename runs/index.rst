@@ -337,7 +337,7 @@ Runs
    * - top-route-11
      - top
      - cec7fc7 to 216e85d
-     - routed; ECO round 1
+     - routed; ECO round 1 routed and timed
      - -5.6 (global route)
      - -29.0
      - +11.1 (FF +10.0)

@@ -95,3 +95,62 @@ on the earlier layouts.
 Round 1 then repaired slew, setup and hold (326 cells added, 20 resized) to
 setup 0.0 ps at SS (a borrowing lockup latch), hold +12.8 ps at SS and
 +10.0 ps at FF in lbist mode, and routed every wire again from the guides.
+
+The route from the guides ran from about 13:20 to 14:12 UTC and ended with
+0 violations. The stage then extracted round 1's result and timed it in
+every mode (``top_eco.rpt``)::
+
+    round 1 result, timed in every mode:
+      round1   capture_slow   setup    177.3, hold     8.0
+      round1   lbist_slow     setup      0.0, hold     8.0
+      round1   mbist_slow     setup      0.0, hold     8.0
+      round1   shift_slow     setup    177.3, hold     8.0
+      round1   tap_slow       setup      0.0, hold     8.0
+      round1   capture_fast   setup    327.2, hold     1.8
+      round1   lbist_fast     setup    100.4, hold     2.5
+      round1   mbist_fast     setup    100.4, hold     2.5
+      round1   shift_fast     setup    327.2, hold     1.8
+      round1   tap_fast       setup    100.4, hold     2.5
+
+No mode has a negative slack on the views. The worst hold at FF is column
+0's cluster input ``u_tile4/obs_in[249]`` in shift and capture, +1.8 ps,
+where round 1 predicted +9.3 ps. Column 3 came out as predicted (setup
++10.2 ps at SS against 10.1, hold +12.4 ps at FF against 11.7).
+
+Column 0 kept its two RVT cells, yet its tiles' clock pins came out 10.8 ps
+later at SS (410.8 against 400.0 ps). Its two cells read 4.5 ps slower and
+the root cell 0.8 ps, and the rest is in the clock wires between them: the
+route from the guides took every clock wire off and routed it again, so a
+column that the choice leaves alone still moves by its wires. Only round 1
+chooses the columns, and the cluster input nets are held, so no later round
+can take back those 7.5 ps. The views read the end column's cluster inputs
+about 7 ps better than flat timing on the earlier layouts, so flat timing
+is likely to miss hold at FF there by a few ps, as on run top-route-10.
+
+Round 2 started on that extraction at 14:17 UTC and was stopped a minute
+later. Commit 0d8bab7 makes the round after any route of every wire choose
+the columns again on its own tables. A scratch round 2 with that change,
+run on round 1's result (``ECO_OUTPUT=5_eco_test.odb``), chose::
+
+    chosen: 0 root delay cells added; columns {count flavour}: {3 SL} {7 L} {5 R} {1 L}; predicted worst margin -9.9
+    predicted column 0 cluster_in  slow setup     4.7 (margin   -5.3)
+    predicted column 0 cluster_in  fast hold      5.1 (margin   -9.9)
+    predicted column 3 cluster_in  slow setup    10.2 (margin    0.2)
+    predicted column 3 cluster_in  fast hold     12.4 (margin   -2.6)
+
+and went on through its repairs into the incremental route. Column 0's
+window at the cluster inputs is 27.8 ps on the views (setup +26.0 ps at SS
+and hold +1.8 ps at FF), against the 25 ps of the two aims, but a move of
+the column shifts its clock about half as much at FF as at SS, so no
+setting meets both. The tile's input margin of 35 ps lengthened the input
+paths, and it gives hold at FF about what it takes from setup at SS at the
+same pins: the tile's setup at SS fell from 71.2 to 34.9 ps and its largest
+cluster-input hold requirement at FF from 82.1 to 64.3 ps, while a clock
+move at the top is about half as large at FF as at SS. The scratch trials
+of that margin built no top, so they did not show this. The change of 0d8bab7 is an input of the ECO stage, so the stage
+starts again from round 1 on the routed database.
+
+What was not run on this layout: rounds 2 and later, the final stage and
+the GDS, the top's ``signoff run``, the hand-off views, the own checks
+(flat timing, clocks, views, scan shift, cluster ports, channels, SLVT,
+four-state) and the netlist simulations on the final netlists.
