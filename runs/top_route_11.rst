@@ -138,7 +138,9 @@ run on round 1's result (``ECO_OUTPUT=5_eco_test.odb``), chose::
     predicted column 3 cluster_in  slow setup    10.2 (margin    0.2)
     predicted column 3 cluster_in  fast hold     12.4 (margin   -2.6)
 
-and went on through its repairs into the incremental route. Column 0's
+and went on through its repairs into the incremental route, which had 787
+violations after its first pass when the session's end stopped it. Its
+prediction is therefore not measured. Column 0's
 window at the cluster inputs is 27.8 ps on the views (setup +26.0 ps at SS
 and hold +1.8 ps at FF), against the 25 ps of the two aims, but a move of
 the column shifts its clock about half as much at FF as at SS, so no
